@@ -1,0 +1,234 @@
+Kapuas-WB specification
+=======================
+
+Kapuas-WB is the write staging buffer of one HBM4 channel pair on the base die. Host write lines arrive from the die-to-die adapter on two 256-bit lanes, wait in one of four partitions (one per pseudo-channel) until DRAM timing lets them go, and drain toward the channel controller at one line per cycle per partition. Every host read gets a hazard verdict that tells the controller whether an older line to its address is still held. The block is built in the ASAP7 kit at 1.0625 GHz as a top level ``kwb_top`` with four hardened instances of ``kwb_part`` and 30 two-port 64x64 macros (``fakeregfile_64x64``).
+
+What is seen at the ports and registers, with every ordering rule, is given in the Kapuas-WB interface. This note gives the structure behind it, the clock and floorplan plan, and the derivation of sizes and budgets.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+     - Supply layers
+   * - top
+     - ``kwb_top``
+     - 1
+     - M2 to M7
+     - up to M9 (M8 and M9 mesh)
+   * - partition
+     - ``kwb_part``
+     - ``u_part0`` to ``u_part3``
+     - M2 to M6
+     - up to M6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Domain
+   * - ``clk_core``
+     - port ``clk``
+     - 941 ps
+     - ``func``
+     - everything but the register block
+   * - ``clk_reg``
+     - ``clk`` gated every other cycle in ``kwb_clock_divider``
+     - 1882 ps
+     - ``func``
+     - AXI4-Lite register block
+   * - ``clk_shift``
+     - port ``clk``
+     - 10 ns
+     - ``shift``
+     - every scan flop, with ``clk_reg`` passing every ``clk`` pulse
+
+- The divider is a toggle register that enables an integrated clock gate on every other cycle. ``clk_reg`` therefore rises with every other rising edge of ``clk`` and is high for half a ``clk`` period. The gate's test enable is ``test_mode``, so in scan the register block sees every ``clk`` pulse through the same cells as in function. The capture paths of scan test are timed in the ``shift`` mode, which holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that shift and capture paths are both checked at 10 ns for setup and hold.
+- Corners are SS (0.63 V, 100 C) for setup, hold, power and IR drop, FF for hold and TT for clock-pin slew. Uncertainty is 28 ps for setup and 8 ps for hold in both modes. OCV is 5% on cells and nets and 10% on the macros, which have a typical view only.
+- Resets are synchronous and active low. ``rst_n`` is retimed by two registers in the top, then fanned out through one reset register per partition. The register block's reset is the OR of ``axi_aresetn`` (sampled on ``clk_reg``) and a hold from ``rst_n`` that lasts until two ``clk_reg`` cycles after the divider restarts.
+- Scan is full: every flop is a scan flop, with four chains in each partition and four in the top, on ``scan_in[19:0]`` and ``scan_out[19:0]``. No chain crosses a level. ``test_mode`` forces every clock gate open.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Size
+   * - ingress
+     - P0 input register, slot allocation from a free list, write of data and mask macros, merge of fetch returns
+     - 64 slots
+   * - address table
+     - ``LINES`` entries of address and state in flops, one lookup port for verdicts, a write-after-read mask per entry, a youngest-line bit per entry
+     - 64 entries, the largest unit
+   * - read table
+     - pending reads (address, tag), searched by each new line, retired by tag
+     - 16 entries
+   * - bank queues
+     - 16 linked FIFOs of slot numbers, registered head-ready bits, round-robin bank pick
+     - 16 banks
+   * - drain
+     - macro read, CRC-16 over the 256 data bits, drain register, drain credits, fetch commands
+     -
+   * - verdict
+     - lookup pipeline at a fixed latency, read table insert
+     -
+   * - storage
+     - four data macros (64 bits of a line each) and one macro for the byte mask, the address and flags
+     - 5 macros
+
+``LINES`` is 64 because the data store has 64 line slots in macros of 64 words. A larger value would need deeper macros than the hand-off sheet fixes, and a smaller one would leave slots unused.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Line path
+     - Read path
+     - Drain path
+   * - 0
+     - P0: input register, slot from the free list, search of the read table and of the reads in R1 and R2
+     - R0: input register, read table entry allocated, lookup against the table and the P0 line
+     - D0: bank pick drives the macro read address
+   * - 1
+     - P1: macros written, table entry valid with its write-after-read mask
+     - R1: match vector register
+     - D1: macro read data
+   * - 2
+     -
+     - R2: verdict register
+     - D2: CRC-16 and drain register
+
+- The bank pick is a loop (pick, head update, new head's readiness) that closes in one cycle, so head-ready bits are registered per bank and never computed from a 64-way mux in the same cycle as the pick.
+- A line and a read are handed over in one cycle only when the line is older. A line in P0 therefore leaves the read in R0 out of its search, and counts the reads in R1, R2 and the table. An entry that retires in the same cycle is left out too.
+- A bank is not picked in the cycle in which a read to it is in R0. With one port register after D2 and one after R2, a line counted by a lookup in cycle r drains on the port after cycle r+3, which is the verdict's cycle, and a line picked before r has drained on the port by cycle r+2.
+- The data macros have one write port. A fetch return is delayed inside the partition until the cycle that the partition kept free by lowering ``in_ready`` one cycle ahead.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - landing FIFOs
+     - one per lane, credit return, five macros each (318 of 320 bits used, 64 entries), bypassed when empty
+   * - order and steering
+     - per-partition order over both lanes and both read ports, a three-entry steering queue per partition that both lanes can write in one cycle
+   * - read steering
+     - two read queues of four entries, release rule, one read per partition per cycle, pending-tag bits
+   * - south ports
+     - registers for drain, fetch, read return, verdict and completion ports
+   * - register block
+     - AXI4-Lite slave on ``clk_reg``
+   * - clock and reset
+     - divider with test bypass, reset retiming for both domains
+
+Every top port is registered next to its pin, so port budgets never reach into a partition. Partition inputs come straight from top registers and partition outputs go straight into top registers. A cycle model with uniformly random addresses and both lanes at full rate gave 1.75 lines per cycle with one steering register per partition, 1.96 with two entries and 2.00 with three, so the queue has three.
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+Without contention a verdict takes 6 cycles from the cycle in which the read is presented, against 8 allowed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 1
+     - ``rcK`` port register
+   * - 2
+     - release register (read queue bypassed when empty)
+   * - 3
+     - R0
+   * - 4
+     - R1
+   * - 5
+     - R2
+   * - 6
+     - verdict port register
+
+Clocking
+--------
+
+The clock enters at the middle of the west edge. A balanced trunk runs east in the north band and branches to the four partition clock pins at the middle of each partition's north edge.
+
+.. list-table:: Clock window at SS
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Derivation
+   * - every core-domain sink (flops and macro clock pins, both levels)
+     - 380 to 480 ps, mean near 430 ps
+     - skew across the subsystem at most 100 ps
+   * - partition clock pin
+     - 230 ps within 10 ps
+     - inside the 25 ps that the requirements allow against the budgets
+   * - partition sinks after the pin
+     - 160 to 240 ps
+     - 80 ps of skew inside a partition, 230 + 160 - 10 = 380 and 230 + 240 + 10 = 480
+   * - insertion delay
+     - at most 595 ps, 715 ps through the divider
+     - requirements
+   * - ``clk_reg`` sinks
+     - near 430 ps
+     - ``clk_reg`` is taken from an early tap of the core tree
+
+- Useful skew stays inside the window. Input port registers sit early (up to 40 ps before the mean, inside the 47 ps that sign-off allows port registers at 5% of the period), so that hold at 0 ps minimum input delay needs about one cell per input.
+- On the zero-logic hops into a partition (steering queue and read return), the top's launching registers sit late in the window and the partition's capturing registers early, so hold closes with few buffers.
+- Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. An output register has the period less the output delay and the setup uncertainty for its clock-to-output, derate and wire, and an input register has the same less its setup time for wire and setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (func, SS)
+     - Left inside the block
+   * - ``ing*``, ``rc*`` in, credits, ``vd*``, ``cp*``, ``reg_phase``, ``rst_n``
+     - 424 ps
+     - 941 - 424 - 28 = 489 ps
+   * - ``dr*`` out
+     - 376 ps
+     - 941 - 376 - 28 = 537 ps
+   * - ``rr*`` in, ``dr*_credit``
+     - 471 ps
+     - 941 - 471 - 28 = 442 ps
+   * - ``axi_*``
+     - 941 ps against ``clk_reg``
+     - 1882 - 941 - 28 = 913 ps
+   * - every port in ``shift``
+     - 4 ns
+     - 10000 - 4000 - 28 = 5972 ps
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs drive 8 fF. Minimum delays are 0 ps.
+
+Partition budgets are given in the partition budgets section below. They are derived from the top registers that feed each partition pin or take from it, which sit within 40 um of the pin.
+
+Power
+-----
+
+- Partition: M1 and M2 rails, M5 and M6 straps over the macros (whose supply pins are M4 stripes), supply pins on M6.
+- Top: its own cells as in a partition, M7 straps to join M6 to M8, and an M8 and M9 mesh.
+- Sources are bump sites on M9, one per rail in each 40 um square of the die. The channel pair's bump map is not given, so this is an assumption that the integration notes repeat.
+- Static IR drop is 2% per rail in all, shared out as 0.8% inside a partition (5.0 mV of 0.63 V) and 1.2% in the top (7.6 mV), because the drops of the two levels add. Each macro is taken at 1.5 mW. Power and IR are read at SS.
