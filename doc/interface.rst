@@ -249,7 +249,7 @@ CRC
 Read commands and hazard verdicts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A read port holds one credit per free entry of its read queue (four entries). Its credit returns when the read leaves the queue for its partition.
+- A read port holds one credit per free entry of its read queue (four entries). Its credit returns when the read leaves the queue for its partition. A port returns at most one credit per cycle, so when two of its reads leave in one cycle the second credit follows one cycle later.
 - Every read to partition N gets exactly one verdict on ``vdN``, with its tag. Verdicts of one partition come in the order in which their reads were accepted.
 - Order of acceptance: requests presented in an earlier cycle are older. In one cycle, lines are older than reads, lane 0 is older than lane 1, and ``rc0`` is older than ``rc1``.
 - ``vdN_hit`` is 1 exactly when at least one line to the read's address that is older than the read has not yet appeared on ``drN`` with ``fetch`` = 0 before the verdict's cycle. ``vdN_slot`` then gives the slot of the youngest of those lines. The drain of that line appears on ``drN`` after the verdict's cycle, never in it or before it. With ``hit`` = 0, every older line to the address has already drained, and ``slot`` is 0.
@@ -300,7 +300,7 @@ Throughput
 Resets
 ------
 
-Both resets are synchronous and active low. No port accepts a transfer while the logic behind it is in reset: inputs presented then are ignored, and every valid, ready and credit output is low.
+Both resets are synchronous and active low. No port accepts a transfer while the logic behind it is in reset: inputs presented then are ignored, and every valid, ready and credit output is low. Because ``rst_n`` is retimed inside the block, every valid, ready and credit output is low from the sixth edge after the first edge at which ``rst_n`` is sampled low, until the reset ends.
 
 .. list-table::
    :header-rows: 1
