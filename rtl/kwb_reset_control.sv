@@ -25,6 +25,7 @@ module kwb_reset_control (
   logic       phase_q;
   logic       reg_phase_q;
   logic [1:0] register_edges_q;
+  logic [1:0] register_edges_next;
 
   // RESET RETIMING
   always_ff @(posedge clk) begin
@@ -94,13 +95,25 @@ module kwb_reset_control (
   // REGISTER BLOCK RELEASE
   // The count is cleared from the first retiming flop, so register_ready falls a cycle ahead
   // of the core reset. It rises only at a clk_reg edge.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    register_edges_next = register_edges_q;
     if (!reset_pin_q)
-      register_edges_q <= '0;
+      register_edges_next = '0;
     else if (phase_q && !register_edges_q[1])
-      register_edges_q <= register_edges_q + 2'd1;
+      register_edges_next = register_edges_q + 2'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    register_edges_q <= register_edges_next;
   end
 
   assign register_ready = register_edges_q[1];
+
+  // The AXI ready and valid gates are timed as two-cycle paths from this flop, which holds
+  // only if it rises at a clk_reg edge.
+  always_ff @(posedge clk) begin
+    if (!register_edges_q[1] && register_edges_next[1])
+      ready_rises_at_register_edge: assert (phase_q);
+  end
 
 endmodule
