@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the hand-off sheet and the plan. A second review of the plan later added the cases R2-1 to R2-4. Every row below holds for the plan as it now stands, and names the test or run that covers it. Runs of the testbench are named by their plusargs (``test=hazard`` and so on), and the Murphi models are described in the ordering models section of the specification.
+The plan was reviewed before design work by reviewers who had only the hand-off sheet and the plan. A second review of the plan later added the cases R2-1 to R2-4. Every row below holds for the plan as it now stands, and names the test or run that covers it. Runs of the testbench are named by their plusargs (``test=hazard`` and so on), and the Murphi models are described in the Kapuas-WB ordering models.
 
 .. list-table::
    :header-rows: 1

@@ -252,7 +252,7 @@ Read commands and hazard verdicts
 - A read port holds one credit per free entry of its read queue (four entries). Its credit returns when the read leaves the queue for its partition. A port returns at most one credit per cycle, so when two of its reads leave in one cycle the second credit follows one cycle later.
 - Every read to partition N gets exactly one verdict on ``vdN``, with its tag. Verdicts of one partition come in the order in which their reads were accepted.
 - Order of acceptance: requests presented in an earlier cycle are older. In one cycle, lines are older than reads, lane 0 is older than lane 1, and ``rc0`` is older than ``rc1``.
-- ``vdN_hit`` is 1 exactly when at least one line to the read's address that is older than the read has not yet appeared on ``drN`` with ``fetch`` = 0 before the verdict's cycle. ``vdN_slot`` then gives the slot of the youngest of those lines. The drain of that line appears on ``drN`` after the verdict's cycle, never in it or before it. With ``hit`` = 0, every older line to the address has already drained, and ``slot`` is 0.
+- ``vdN_hit`` is 1 exactly when at least one line to the read's address that is older than the read has not yet appeared on ``drN`` with ``fetch`` = 0 before the verdict's cycle. ``vdN_slot`` then gives the slot of the youngest of those lines. The drain of that line appears on ``drN`` after the verdict's cycle, never in it or before it. With ``hit`` = 0, every older line to the address has already drained, and ``slot`` is 0. In the verdict's cycle no line to the read's address appears on ``drN`` with ``fetch`` = 0.
 - A controller that receives ``hit`` = 0 may read DRAM at once. After ``hit`` = 1 it reads once ``drN`` has shown the named slot with ``fetch`` = 0, which is the last older line to the address.
 - Write-after-read: a line that is younger than a pending read to its address does not drain until the read's return has been presented on ``rrN`` (``fetch`` = 0, ``id`` = the read's tag). Such a line may still fetch.
 - A read is pending from its acceptance until its return. The controller returns a read only after its verdict.

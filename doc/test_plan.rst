@@ -1,0 +1,148 @@
+Kapuas-WB test plan
+===================
+
+The top-level testbench ``kwb_tb`` drives ``kwb_top`` from all its ports and checks it against a transaction-level reference model written from the Kapuas-WB interface. The bench plays the die-to-die adapter on the ingress lanes and read ports, the channel controller with a DRAM image on the drain and return ports, and an AXI4-Lite master on ``clk`` that follows ``reg_phase``. Nothing inside ``dut`` is read.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/kwb_ref_model.sv``
+     - package ``kwb_ref_pkg``: CRC-16, the random source, and the reference model that predicts completions, drain order, merged data, CRC, verdicts, write-after-read, stale returns, counters and registers
+   * - ``tb/kwb_tb_pkg.sv``
+     - package ``kwb_tb_pkg``: stimulus items of the adapter, the controller and the AXI4-Lite master
+   * - ``tb/kwb_tb.sv``
+     - module ``kwb_tb``: clock, agents, per-cycle monitors, the runs and the end-of-run checks
+
+The bench is built with ``verilator --binary --timing`` from the three files above, the RTL, the macro model and a model of the kit's clock gate. It reads ``+period_ns`` (0.941) for the clock, ``+test`` for the run and ``+seed`` (default 1) for all stimulus. Stimulus comes from the bench's own xorshift generator, so a gate-level run that reseeds ``$urandom`` sees the same traffic.
+
+How the bench works
+-------------------
+
+Every output is sampled and every input is driven at the falling edge of ``clk``. In each cycle the monitors first read the cycle's outputs, then the agents choose the cycle's inputs, so a credit, verdict or drain seen in cycle t can be answered in cycle t + 1 at the earliest, as the interface asks.
+
+- The adapter sends a line or a read only when it holds a credit, counts credits from E8 on, and gives each pending read a tag that no other pending read holds.
+- The controller grants drain credits from E8 on and never holds more than 63 outstanding. Each partition runs in one of three modes: keep-up (63 outstanding), on demand (no more credits than the partition's pending lines and fetches need) or held. It returns a fetch with the DRAM line as it stands, returns a read after its verdict, and after ``hit`` = 1 only once the named slot has drained. Return delays are drawn per run.
+- The AXI4-Lite master changes its inputs only in the cycle after a ``reg_phase`` cycle, holds ``valid`` until the handshake, and treats a handshake as taking place at an edge that ``reg_phase`` marks.
+
+The reference model keeps every accepted line and read in acceptance order (earlier cycle first, then lines before reads, lane 0 before lane 1 and ``rc0`` before ``rc1``). Its expected DRAM image is the byte overlay of every accepted line in that order, and the controller's DRAM image is written by the drains that are seen.
+
+Checks
+------
+
+Every check below runs in every cycle or on every transaction of every run, unless a run says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``completion_once``, ``completion_order``, ``completion_credit``
+     - each accepted line completes once, in lane order, with its tag, and ``ingK_credit`` is high in the completion's cycle
+   * - ``credit_with_completion``, ``credits_returned``
+     - after the 64 initial credits a lane credit comes only with a completion, and at the end of a run each lane holds 64 credits and each read port 4 (DR-5)
+   * - ``initial_credits``, ``reset_credits_late``
+     - 64 lane credits and at least 4 read credits after E8 and by E80, none at or before E8
+   * - ``drain_order``
+     - a drain or fetch belongs to the oldest pending line of its bank, so lines of one bank and of one address drain in acceptance order
+   * - ``drain_data``, ``drain_crc``, ``drain_slot``
+     - a full line drains with its data, a partial one with the fetch return's bytes where ``be`` is 0, the CRC matches the data, and a partial line drains with the slot that it fetched with
+   * - ``fetch_partial``, ``fetch_before_drain``, ``slot_unique``
+     - only a partial line fetches, once, its drain follows its fetch return, and no two pending lines of a partition show one slot
+   * - ``drain_credit``, ``drain_address``, ``drain_after_completion``, ``drain_enable``
+     - every drain and fetch has a credit, carries its partition in ``addr[1:0]``, follows the line's completion, and stays off while ``CONTROL.drain_enable`` is 0
+   * - ``verdict_once``, ``verdict_order``
+     - every read gets one verdict on its partition, in acceptance order, with its tag
+   * - ``verdict_hit``, ``verdict_slot``, ``verdict_slot_zero``, ``verdict_before_drain``
+     - ``hit`` is 1 exactly when an older line to the address has not drained before the verdict's cycle, the slot is that of the youngest such line, whose drain comes after the verdict's cycle, and the slot is 0 with ``hit`` = 0
+   * - ``write_after_read``, ``read_data``
+     - a line younger than a pending read to its address drains only after the read's return, and at each read return the controller's DRAM line equals the overlay of every line older than the read
+   * - ``verdict_latency``
+     - a read without contention gets its verdict within 8 cycles (see below)
+   * - ``dram_image``, ``every_line_drains``, ``every_read_returns``, ``every_read_verdict``, ``every_line_completes``
+     - at the end every line has completed and drained, every read has its verdict and return, and the DRAM image equals the model's
+   * - ``reset_outputs_low``, ``reset_reg_phase``, ``axi_reset_outputs_low``
+     - no valid, ready or credit output is high while the logic behind it is in reset, and ``reg_phase`` is low while ``rst_n`` holds the register clock
+   * - ``reg_phase``, ``axi_phase``
+     - ``reg_phase`` alternates once running (high throughout with ``test_mode`` = 1), and AXI4-Lite outputs change only after an edge that ``reg_phase`` marks (DR-14)
+   * - ``axi_response``, ``axi_order``, ``axi_timeout``
+     - a response comes only for a transfer in flight, after its address and data handshakes, and within 200 cycles
+   * - ``register_value``, ``register_resp``
+     - a register read at quiescence equals the model's value on the bits that the interface defines, and both reads and writes get the expected response
+   * - ``scenario``, ``scenario_timing``
+     - the case that a run sets up did take place (for example a stall, a full table, a hit), and items planned for an exact cycle were presented in it
+   * - ``watchdog``, ``idle``, ``quiet``
+     - a run ends within its cycle limit, and the block drains and goes quiet when asked to
+
+A run prints ``BENCH PASS`` only when no check failed and every check that it lists as required ran at least once. It prints a summary of transactions and the count of each check.
+
+Choices the interface leaves open
+---------------------------------
+
+The interface does not give every number that a bench needs. We took the following, and a failure under one of them must be read with it in mind.
+
+- A read is taken as free of contention when every older line to its partition left its landing FIFO at least three cycles before the read was presented, the partition holds at most 61 lines and took no fetch return in the eight cycles before, every older read to the partition or on the same read port is out of the block or was itself free of contention in an earlier cycle, and the read table holds fewer than 16 reads. The interface names only older requests to the same partition, so the condition on reads of the same port is ours.
+- ``rst_n`` is counted from E0 by the interface. When it falls, we allow four edges before outputs must be low, the same depth that the interface allows for inputs after E0.
+- A ``CONTROL`` write that clears a ``drain_enable`` bit is taken to act within 8 cycles of its write response.
+- ``PART_STATUS`` is compared on lines that have entered the partition: at quiescence these are the completed lines older than any read still waiting in the top, at most 64.
+- Bits that the register table does not list are not compared.
+- The throughput statements are measured and printed, but judged by the sign-off goals rather than by the bench.
+
+Runs
+----
+
+Each run starts with both resets held for 10 cycles and waits for the initial credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``+test=workload``
+     - both lanes at full rate with uniformly random addresses and reads mixed in (1,500 cycles), then both lanes into partitions 0 and 1 and then 2 and 3, one line each per cycle (600 cycles each), then reads alone; controller keeps up. Prints ``FIGURE ingress_lines_per_cycle`` (phase 1 after 200 cycles), ``FIGURE partition_lines_per_cycle`` (least of lines accepted and drained per cycle by one partition in phase 2) and ``FIGURE verdict_latency_cycles`` (longest latency without contention); gives the switching activity for power
+     - DR-6, throughput and latency
+   * - ``+test=ordering``
+     - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
+     - DR-1, DR-2, DR-9
+   * - ``+test=hazard``
+     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; three pending lines to one address before a read, full and partial
+     - DR-3, DR-4, same-cycle line and read, youngest line named
+   * - ``+test=partial``
+     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back
+     - fetch and merge, fetch returns against ingress
+   * - ``+test=backpressure``
+     - every drain credit and read return withheld until landing FIFOs, read queues and two read tables are full, status registers read at quiescence, then released; then each partition in turn without credits or returns while traffic runs
+     - full FIFOs, queues and tables, credit accounting
+   * - ``+test=registers``
+     - every register at reset, unmapped reads and writes (``SLVERR``), writes to read-only registers, ``CONTROL`` under each ``wstrb``, ``drain_enable`` stopping and restarting each partition with ``PART_STATUS`` and ``LANE_STATUS`` read while held, counters after traffic with hits, ``ERROR`` set by each cause and cleared by RW1C under ``wstrb``, and register accesses with ``test_mode`` = 1
+     - registers, DR-14
+   * - ``+test=errors``
+     - both read ports present one tag to one partition in a cycle and a younger line waits for the second return; a tag reused in another partition; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return for one slot; flags and counts read back
+     - DR-10, DR-8, stale returns
+   * - ``+test=reset_core``
+     - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port during the reset and up to E4; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6
+     - DR-7, DR-8
+   * - ``+test=reset_axi``
+     - ``axi_aresetn`` alone for four register clock cycles in mid-traffic with a response held, aligned to the register clock and one cycle off it; an AXI read in the first cycle after the register block leaves reset; ``CONTROL`` and ``ERROR`` back at reset values and counters kept
+     - register reset alone
+   * - ``+test=reset_both``
+     - both resets together for 8 cycles from a random state, then ``rst_n``, ``axi_aresetn`` and both asserted in each of the 8 cycles that follow the start of an AXI write and of an AXI read, each followed by register accesses
+     - DR-7, resets in each phase of the register clock
+   * - ``+test=random +seed=N``
+     - 20 epochs of 180 cycles with drawn credit modes, return delays, partial share, read rate and address pool, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
+     - everything above in mixed order
+
+The twelfth run is free. On this machine all eleven runs take about 6 seconds on the RTL.
+
+What is not covered
+-------------------
+
+- Protocol errors of the adapter (a line or read without a credit) and of the controller (more than 63 drain credits, a return before its verdict) are not sent, because the interface leaves their outcome open.
+- A read return on a partition other than its read's is not sent.
+- Counters are not run to their wrap.
+- Scan shift is not exercised here, and ``test_mode`` is raised only while the block is quiet.

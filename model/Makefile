@@ -1,0 +1,7 @@
+.PHONY: all tools
+
+all:
+	bash run.sh
+
+tools:
+	apt-get install -y rumur
