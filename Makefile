@@ -24,3 +24,9 @@ signoff-function:
 # CI
 ci:
 	bash scripts/ci.sh
+
+# LAYOUT PICTURES
+# make picture ODB=path/to.odb PNG=runs/name.png
+picture:
+	KWB_ODB=$(ODB) KWB_DEF=$(BUILD)/picture.def openroad -exit -no_splash scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def $(PNG) $(LEFS)

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# The checks that every landing runs. Each step's log is kept under build/ci.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+names=()
+pids=()
+
+start() {
+  local name=$1
+  shift
+  ( "$@" >"$logs/$name.log" 2>&1 ) &
+  names+=("$name")
+  pids+=($!)
+}
+
+finish() {
+  for index in "${!pids[@]}"; do
+    local name=${names[$index]}
+    if wait "${pids[$index]}"; then
+      passed=$((passed + 1))
+      echo "PASS  $name"
+    else
+      failed=$((failed + 1))
+      echo "FAIL  $name (last lines of $logs/$name.log)"
+      tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+    fi
+  done
+  names=()
+  pids=()
+}
+
+# FUNCTION AND PLACEMENT
+start function_part signoff run signoff/kwb_part.toml --only lock,design,bench,mutants --out build/signoff/ci_kwb_part
+start function_top signoff run signoff/kwb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_kwb_top
+start part_place make --no-print-directory ci-part-place
+start top_synth make --no-print-directory ci-top-synth
+finish
+
+# EARLY CONSTRAINT CHECKS
+start early_part signoff run signoff/kwb_part.toml --early build/flow/results/asap7/kwb_part/ci/3_3_place_gp.odb
+start early_top signoff run signoff/kwb_top.toml --early build/flow/results/asap7/kwb_top/ci/1_synth.v
+start own_checks make --no-print-directory check-own
+finish
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,2 @@
+read_db $::env(KWB_ODB)
+write_def $::env(KWB_DEF)
