@@ -11,14 +11,14 @@ Files
 
    * - File
      - Contents
+   * - ``tb/kwb_tb_pkg.sv``
+     - package ``kwb_tb_pkg``: the line and read transactions, and the stimulus items of the adapter, the controller and the AXI4-Lite master
    * - ``tb/kwb_ref_model.sv``
      - package ``kwb_ref_pkg``: CRC-16, the random source, and the reference model that predicts completions, drain order, merged data, CRC, verdicts, write-after-read, stale returns, counters and registers
-   * - ``tb/kwb_tb_pkg.sv``
-     - package ``kwb_tb_pkg``: stimulus items of the adapter, the controller and the AXI4-Lite master
    * - ``tb/kwb_tb.sv``
      - module ``kwb_tb``: clock, agents, per-cycle monitors, the runs and the end-of-run checks
 
-The bench is built with ``verilator --binary --timing`` from the three files above, the RTL, the macro model and a model of the kit's clock gate. It reads ``+period_ns`` (0.941) for the clock, ``+test`` for the run and ``+seed`` (default 1) for all stimulus. Stimulus comes from the bench's own xorshift generator, so a gate-level run that reseeds ``$urandom`` sees the same traffic.
+The bench is built with ``verilator --binary --timing`` from the three files above in that order, the RTL, the macro model and a model of the kit's clock gate. It reads ``+period_ns`` (0.941) for the clock, ``+test`` for the run and ``+seed`` (default 1) for all stimulus. Stimulus comes from the bench's own xorshift generator, so a gate-level run that reseeds ``$urandom`` sees the same traffic.
 
 How the bench works
 -------------------
@@ -57,16 +57,20 @@ Every check below runs in every cycle or on every transaction of every run, unle
      - every drain and fetch has a credit, carries its partition in ``addr[1:0]``, follows the line's completion, and stays off while ``CONTROL.drain_enable`` is 0
    * - ``verdict_once``, ``verdict_order``
      - every read gets one verdict on its partition, in acceptance order, with its tag
-   * - ``verdict_hit``, ``verdict_slot``, ``verdict_slot_zero``, ``verdict_before_drain``
-     - ``hit`` is 1 exactly when an older line to the address has not drained before the verdict's cycle, the slot is that of the youngest such line, whose drain comes after the verdict's cycle, and the slot is 0 with ``hit`` = 0
+   * - ``verdict_hit``, ``verdict_slot``, ``verdict_slot_zero``, ``verdict_before_drain``, ``verdict_cycle_drain``
+     - ``hit`` is 1 exactly when an older line to the address has not drained before the verdict's cycle, the slot is that of the youngest such line, whose drain comes after the verdict's cycle, the slot is 0 with ``hit`` = 0, and no line to the address drains in the verdict's cycle
    * - ``write_after_read``, ``read_data``
      - a line younger than a pending read to its address drains only after the read's return, and at each read return the controller's DRAM line equals the overlay of every line older than the read
+   * - ``drain_progress``
+     - a partition whose oldest line in some bank has been ready to drain or fetch for 16 cycles, while it held a drain credit granted as long ago, shows a drain or fetch in every cycle
    * - ``verdict_latency``
-     - a read without contention gets its verdict within 8 cycles (see below)
+     - a read without contention gets its verdict exactly 6 cycles after it was presented, which also keeps the 8-cycle bound (see below)
+   * - ``throughput``
+     - in the workload run both lanes take at least 1.95 lines per cycle, and each partition takes and drains at least 0.95 lines per cycle
    * - ``dram_image``, ``every_line_drains``, ``every_read_returns``, ``every_read_verdict``, ``every_line_completes``
      - at the end every line has completed and drained, every read has its verdict and return, and the DRAM image equals the model's
    * - ``reset_outputs_low``, ``reset_reg_phase``, ``axi_reset_outputs_low``
-     - no valid, ready or credit output is high while the logic behind it is in reset, and ``reg_phase`` is low while ``rst_n`` holds the register clock
+     - every valid, ready and credit output is low from the sixth edge after ``rst_n`` is first sampled low up to E3, and so is ``reg_phase`` while ``rst_n`` is low; AXI4-Lite ready and valid outputs are low from the second register clock edge of an ``axi_aresetn`` reset until the register block leaves it
    * - ``reg_phase``, ``axi_phase``
      - ``reg_phase`` alternates once running (high throughout with ``test_mode`` = 1), and AXI4-Lite outputs change only after an edge that ``reg_phase`` marks (DR-14)
    * - ``axi_response``, ``axi_order``, ``axi_timeout``
@@ -78,6 +82,8 @@ Every check below runs in every cycle or on every transaction of every run, unle
    * - ``watchdog``, ``idle``, ``quiet``
      - a run ends within its cycle limit, and the block drains and goes quiet when asked to
 
+At the end of every run the block is drained, left quiet for 20 cycles and every register is read and compared, so the counters are checked exactly in every run.
+
 A run prints ``BENCH PASS`` only when no check failed and every check that it lists as required ran at least once. It prints a summary of transactions and the count of each check.
 
 Choices the interface leaves open
@@ -86,11 +92,13 @@ Choices the interface leaves open
 The interface does not give every number that a bench needs. We took the following, and a failure under one of them must be read with it in mind.
 
 - A read is taken as free of contention when every older line to its partition left its landing FIFO at least three cycles before the read was presented, the partition holds at most 61 lines and took no fetch return in the eight cycles before, every older read to the partition or on the same read port is out of the block or was itself free of contention in an earlier cycle, and the read table holds fewer than 16 reads. The interface names only older requests to the same partition, so the condition on reads of the same port is ours.
-- ``rst_n`` is counted from E0 by the interface. When it falls, we allow four edges before outputs must be low, the same depth that the interface allows for inputs after E0.
+- Inputs are taken as ignored from the cycle after the sixth edge of a ``rst_n`` reset, where the interface has the outputs low, up to E3. The bench presents random inputs on every port in that window in the reset runs.
+- An ``axi_aresetn`` reset is taken to force the AXI4-Lite outputs low by the register clock edge after the first one that samples it low.
 - A ``CONTROL`` write that clears a ``drain_enable`` bit is taken to act within 8 cycles of its write response.
 - ``PART_STATUS`` is compared on lines that have entered the partition: at quiescence these are the completed lines older than any read still waiting in the top, at most 64.
 - Bits that the register table does not list are not compared.
-- The throughput statements are measured and printed, but judged by the sign-off goals rather than by the bench.
+- A line is taken as ready to drain once it has completed, every older read to its partition has its verdict, it heads its bank, its fetch has returned if it is partial, and every older read to its address has returned, each for the 16-cycle window of ``drain_progress``. A ready partial line that has not fetched counts as ready to fetch. Only the 61 oldest pending lines of a partition are considered, and the check pauses while a ``CONTROL`` write is in flight and during ``rst_n``.
+- The interface asks one line per cycle of a partition. We check 0.95, the figure's goal, so that a measurement window that starts or ends mid-burst does not fail the run.
 
 Runs
 ----
@@ -107,11 +115,11 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - both lanes at full rate with uniformly random addresses and reads mixed in (1,500 cycles), then both lanes into partitions 0 and 1 and then 2 and 3, one line each per cycle (600 cycles each), then reads alone; controller keeps up. Prints ``FIGURE ingress_lines_per_cycle`` (phase 1 after 200 cycles), ``FIGURE partition_lines_per_cycle`` (least of lines accepted and drained per cycle by one partition in phase 2) and ``FIGURE verdict_latency_cycles`` (longest latency without contention); gives the switching activity for power
      - DR-6, throughput and latency
    * - ``+test=ordering``
-     - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
-     - DR-1, DR-2, DR-9
+     - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; both lanes write one address in one cycle; in each partition twice, lines of both lanes and reads to three addresses of one bank queue in the top behind a full read table and are then released; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
+     - DR-1, DR-2, DR-9, lines of both lanes in one cycle
    * - ``+test=hazard``
-     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; three pending lines to one address before a read, full and partial
-     - DR-3, DR-4, same-cycle line and read, youngest line named
+     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; three pending lines to one address before two reads on both ports in one cycle, full and partial
+     - DR-3, DR-4, same-cycle line and read, youngest line named, reads of both ports in one cycle
    * - ``+test=partial``
      - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back
      - fetch and merge, fetch returns against ingress
@@ -122,22 +130,22 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - every register at reset, unmapped reads and writes (``SLVERR``), writes to read-only registers, ``CONTROL`` under each ``wstrb``, ``drain_enable`` stopping and restarting each partition with ``PART_STATUS`` and ``LANE_STATUS`` read while held, counters after traffic with hits, ``ERROR`` set by each cause and cleared by RW1C under ``wstrb``, and register accesses with ``test_mode`` = 1
      - registers, DR-14
    * - ``+test=errors``
-     - both read ports present one tag to one partition in a cycle and a younger line waits for the second return; a tag reused in another partition; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return for one slot; flags and counts read back
+     - both read ports present one tag to one partition in a cycle and a younger line waits for the second return; a reused tag whose younger read takes a freed read table entry, where the first return must release only the older read's line; a tag reused while pending in another partition; in each partition eight reads sharing two tags, each followed by a line to its address, returned one tag at a time so that each return must release exactly the oldest read's line; every one of the 64 tags reused while pending, with ``ERROR`` read and cleared each time; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return to the slot of a partial line that waits for an older read; flags and counts read back
      - DR-10, DR-8, stale returns
    * - ``+test=reset_core``
-     - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port during the reset and up to E4; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6
+     - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port from the seventh cycle of the reset up to E3; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6
      - DR-7, DR-8
    * - ``+test=reset_axi``
      - ``axi_aresetn`` alone for four register clock cycles in mid-traffic with a response held, aligned to the register clock and one cycle off it; an AXI read in the first cycle after the register block leaves reset; ``CONTROL`` and ``ERROR`` back at reset values and counters kept
      - register reset alone
    * - ``+test=reset_both``
-     - both resets together for 8 cycles from a random state, then ``rst_n``, ``axi_aresetn`` and both asserted in each of the 8 cycles that follow the start of an AXI write and of an AXI read, each followed by register accesses
+     - both resets together for 8 cycles from a random state with random inputs as in ``reset_core``, then ``rst_n``, ``axi_aresetn`` and both asserted in each of the 8 cycles that follow the start of an AXI write and of an AXI read, each followed by register accesses
      - DR-7, resets in each phase of the register clock
    * - ``+test=random +seed=N``
-     - 20 epochs of 180 cycles with drawn credit modes, return delays, partial share, read rate and address pool, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
+     - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 6 seconds on the RTL.
+The twelfth run is free. On this machine all eleven runs take about 6.5 seconds together on the RTL, about 26,000 cycles.
 
 What is not covered
 -------------------
