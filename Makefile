@@ -6,11 +6,12 @@ BUILD ?= build
 .PHONY: ci lint model signoff-function signoff-early clean-signoff
 
 -include flow/flow.mk
+include scripts/checks.mk
 
 # LINT
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module kwb_top \
-	  rtl/*.sv sim/fakeregfile_64x64.sv scripts/cells/kwb_cells.v
+	  rtl/*.sv sim/fakeregfile_64x64.sv sim/kwb_cells.v
 
 # ORDERING MODELS (outside CI)
 model:

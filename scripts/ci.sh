@@ -46,7 +46,10 @@ finish
 # EARLY CONSTRAINT CHECKS
 start early_part signoff run signoff/kwb_part.toml --early build/flow/results/asap7/kwb_part/ci/3_3_place_gp.odb
 start early_top signoff run signoff/kwb_top.toml --early build/flow/results/asap7/kwb_top/ci/1_synth.v
-start own_checks make --no-print-directory check-own
+for target in check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
+  check-hold-buffers-case check-utilization-case check-clock-case check-scan-case check-flat-timing-case; do
+  start "$target" make --no-print-directory "$target"
+done
 finish
 
 echo "ci: $passed passed, $failed failed"

@@ -1,0 +1,130 @@
+SHELL := /bin/bash
+CHECKS := scripts/checks
+CHECK_CASES_DIR := tests/cases/checks
+CHECK_RESULTS ?= build/flow/results/asap7
+CHECK_PART ?= $(CHECK_RESULTS)/kwb_part/base
+CHECK_TOP ?= $(CHECK_RESULTS)/kwb_top/base
+
+# check-own runs on the partition that CI places in its own variant.
+CHECK_OWN_PART ?= $(CHECK_RESULTS)/kwb_part/ci
+
+.PHONY: check-xprop check-xprop-netlist check-vt check-hold-buffers check-utilization \
+        check-clock check-scan check-flat-timing check-own check-own-vt check-own-utilization \
+        check-xprop-case check-vt-case check-hold-buffers-case check-utilization-case \
+        check-clock-case check-scan-case check-flat-timing-case update-xprop-case
+
+# FOUR-STATE RESET
+check-xprop:
+	bash $(CHECKS)/xprop.sh
+
+check-xprop-netlist:
+	bash $(CHECKS)/xprop.sh --name xprop_netlist --netlist $(CHECK_TOP)/6_final.v --netlist $(CHECK_PART)/6_final.v
+
+# VT MIX
+check-vt:
+	bash $(CHECKS)/openroad_check.sh vt_mix $(CHECKS)/vt_mix.tcl "KWB_LEVELS=kwb_part kwb_top" \
+	  KWB_PART_ODB=$(CHECK_PART)/6_final.odb KWB_TOP_ODB=$(CHECK_TOP)/6_final.odb
+
+# HOLD BUFFERS
+check-hold-buffers:
+	bash $(CHECKS)/openroad_check.sh hold_buffers $(CHECKS)/hold_buffers.tcl "KWB_LEVELS=kwb_part kwb_top" \
+	  KWB_PART_ODB=$(CHECK_PART)/6_final.odb KWB_TOP_ODB=$(CHECK_TOP)/6_final.odb
+
+# UTILIZATION
+check-utilization:
+	bash $(CHECKS)/openroad_check.sh utilization $(CHECKS)/utilization.tcl "KWB_INPUTS=\
+	  kwb_part floorplan $(CHECK_PART)/2_floorplan.odb kwb_part placed $(CHECK_PART)/3_place.odb \
+	  kwb_part final $(CHECK_PART)/6_final.odb kwb_top floorplan $(CHECK_TOP)/2_floorplan.odb \
+	  kwb_top placed $(CHECK_TOP)/3_place.odb kwb_top final $(CHECK_TOP)/6_final.odb"
+
+# CLOCK TREE
+# The routed databases with their extraction by default. Give CLOCK_PART_ODB=.../4_cts.odb
+# and empty SPEF variables to read a tree before routing, with wires estimated from placement.
+CLOCK_PART_ODB ?= $(CHECK_PART)/6_final.odb
+CLOCK_TOP_ODB ?= $(CHECK_TOP)/6_final.odb
+CLOCK_PART_SPEF ?= $(CHECK_PART)/6_final.spef
+CLOCK_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
+check-clock:
+	bash $(CHECKS)/clock_report.sh --part-odb $(CLOCK_PART_ODB) --top-odb $(CLOCK_TOP_ODB) \
+	  $(foreach corner,SS FF,$(if $(CLOCK_PART_SPEF),--spef kwb_part $(corner) $(CLOCK_PART_SPEF)) \
+	  $(if $(CLOCK_TOP_SPEF),--spef kwb_top $(corner) $(CLOCK_TOP_SPEF)))
+
+# SCAN SHIFT
+check-scan:
+	bash $(CHECKS)/scan_shift.sh --name scan_shift_part --level kwb_part \
+	  --part-netlist $(CHECK_PART)/6_final.v --part-chains $(CHECK_PART)/scan_chains.txt
+	bash $(CHECKS)/scan_shift.sh --name scan_shift_top --level kwb_top \
+	  --part-netlist $(CHECK_PART)/6_final.v --part-chains $(CHECK_PART)/scan_chains.txt \
+	  --top-netlist $(CHECK_TOP)/6_final.v --top-chains $(CHECK_TOP)/scan_chains.txt
+
+# FLAT TIMING
+check-flat-timing:
+	bash $(CHECKS)/flat_timing.sh
+
+# OWN CHECKS ON THE PLACED PARTITION
+check-own-vt:
+	bash $(CHECKS)/openroad_check.sh vt_mix_placed $(CHECKS)/vt_mix.tcl KWB_LEVELS=kwb_part \
+	  KWB_PART_ODB=$(CHECK_OWN_PART)/3_place.odb
+
+check-own-utilization:
+	bash $(CHECKS)/openroad_check.sh utilization_placed $(CHECKS)/utilization.tcl "KWB_INPUTS=\
+	  kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb kwb_part placed $(CHECK_OWN_PART)/3_place.odb"
+
+# BAD INPUTS
+# Each must fail, and for its own reason.
+EXPECT_FAIL = bash $(CHECKS)/expect_fail.sh
+
+# The case is the register block with the reset of bresp_q taken out. It is made again
+# here and compared, so that it cannot fall behind the RTL unseen.
+update-xprop-case:
+	sed 's|^      bresp_q <= OKAY;$$|      // Bad input for the four-state check: bresp_q keeps no reset here.|' \
+	  rtl/kwb_regblock.sv >$(CHECK_CASES_DIR)/xprop_no_reset/kwb_regblock.sv
+
+check-xprop-case:
+	@mkdir -p build/checks
+	sed 's|^      bresp_q <= OKAY;$$|      // Bad input for the four-state check: bresp_q keeps no reset here.|' \
+	  rtl/kwb_regblock.sv >build/checks/kwb_regblock_case.sv
+	cmp -s build/checks/kwb_regblock_case.sv $(CHECK_CASES_DIR)/xprop_no_reset/kwb_regblock.sv || \
+	  { echo "CHECK FAIL xprop_case: the case is stale against rtl/kwb_regblock.sv (make update-xprop-case)"; exit 1; }
+	$(EXPECT_FAIL) xprop_case 'axi_bresp|control outputs unknown' -- \
+	  bash $(CHECKS)/xprop.sh --name xprop_case --rtl-override $(CHECK_CASES_DIR)/xprop_no_reset
+
+check-vt-case:
+	$(EXPECT_FAIL) vt_mix_case 'kwb_part SLVT' -- \
+	  bash $(CHECKS)/openroad_check.sh vt_mix_case $(CHECKS)/vt_mix.tcl KWB_LEVELS=kwb_part \
+	  KWB_PART_ODB=$(CHECK_OWN_PART)/3_place.odb KWB_CASE=$(CHECK_CASES_DIR)/vt_all_slvt.tcl
+
+check-hold-buffers-case:
+	$(EXPECT_FAIL) hold_buffers_case 'kwb_part hold buffers' -- \
+	  bash $(CHECKS)/openroad_check.sh hold_buffers_case $(CHECKS)/hold_buffers.tcl KWB_LEVELS=kwb_part \
+	  KWB_PART_ODB=$(CHECK_OWN_PART)/3_place.odb KWB_CASE=$(CHECK_CASES_DIR)/hold_buffers_added.tcl
+
+check-utilization-case:
+	$(EXPECT_FAIL) utilization_case 'target 40.0%' -- \
+	  bash $(CHECKS)/openroad_check.sh utilization_case $(CHECKS)/utilization.tcl \
+	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TARGET=40
+
+check-clock-case:
+	$(EXPECT_FAIL) clock_case 'skew .* over 0.01' -- \
+	  bash $(CHECKS)/clock_report.sh --name clock_case --corners SS --part-odb $(CHECK_OWN_PART)/3_place.odb \
+	  --limits $(CHECK_CASES_DIR)/clock_tight_limits.tcl
+
+check-scan-case:
+	$(EXPECT_FAIL) scan_case 'chain 1 [0-9]+ flops off the order file' -- \
+	  bash $(CHECKS)/scan_shift.sh --name scan_case --level kwb_part --part-odb $(CHECK_OWN_PART)/3_place.odb \
+	  --part-chains $(CHECK_OWN_PART)/scan_chains.txt --case $(CHECK_CASES_DIR)/break_chain.tcl
+
+check-flat-timing-case:
+	$(EXPECT_FAIL) flat_timing_case 'missing $(CHECK_CASES_DIR)/no_such_netlist.v' -- \
+	  bash $(CHECKS)/flat_timing.sh --name flat_timing_case --part-netlist $(CHECK_CASES_DIR)/no_such_netlist.v
+
+CHECK_OWN = check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
+  check-hold-buffers-case check-utilization-case check-clock-case check-scan-case check-flat-timing-case
+
+check-own:
+	@failed=(); \
+	for target in $(CHECK_OWN); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed+=($$target); \
+	done; \
+	echo "check-own: $$(( $(words $(CHECK_OWN)) - $${#failed[@]} )) passed, $${#failed[@]} failed $${failed[*]}"; \
+	[ $${#failed[@]} -eq 0 ]
