@@ -145,7 +145,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 6.5 seconds together on the RTL, about 26,000 cycles.
+The twelfth run is free. On this machine all eleven runs take about 6 seconds together on the RTL, about 26,000 cycles.
 
 What is not covered
 -------------------
