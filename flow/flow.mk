@@ -1,0 +1,101 @@
+KWB_FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+KWB_INCLUDER_GOAL := $(.DEFAULT_GOAL)
+FLOW_HOME ?= /opt/orfs/flow
+KWB_WORK ?= $(KWB_FLOW_ROOT)/build/flow
+KWB_CORES ?= 8
+
+# The platform's list is replaced on the command line because it bars the
+# scan flops, and DFFHQx4 is added because it has no scan twin.
+KWB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+KWB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(KWB_WORK) \
+  NUM_CORES=$(KWB_CORES) DONT_USE_CELLS='$(KWB_DONT_USE)'
+KWB_ORFS_PART = $(KWB_ORFS) DESIGN_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_part/config.mk
+KWB_ORFS_TOP = $(KWB_ORFS) DESIGN_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_top/config.mk
+KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/base
+KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/base
+
+.PHONY: part-synth part-floorplan part-place part-cts part-abstract part-clean \
+        top-synth top-floorplan top-place top-clean ci-part-place ci-top-synth \
+        check-floorplan-case
+
+# ORFS rebuilds a stage when its inputs change, not when config.mk does:
+# after a change of settings, clean the level first.
+
+# PARTITION
+part-synth:
+	$(KWB_ORFS_PART) synth
+part-floorplan:
+	$(KWB_ORFS_PART) floorplan
+part-place:
+	$(KWB_ORFS_PART) place
+part-cts:
+	$(KWB_ORFS_PART) cts
+part-clean:
+	$(KWB_ORFS_PART) clean_all
+
+# Timing views are written one corner a session, from an SDC without drivers.
+KWB_ABSTRACT_SOURCE ?= 3_place
+KWB_VIEWS = $(KWB_WORK)/views/kwb_part
+part-abstract:
+	mkdir -p $(KWB_VIEWS)
+	for corner in slow fast; do \
+	  libs="$$($(KWB_ORFS_PART) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	  KWB_LIBS="$$libs" KWB_CORNER=$$corner KWB_RESULTS=$(KWB_PART_RESULTS) \
+	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
+	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
+	    > $(KWB_VIEWS)_$$corner.log 2>&1 || exit 1; \
+	done
+
+# TOP
+top-synth:
+	$(KWB_ORFS_TOP) synth
+top-floorplan:
+	$(KWB_ORFS_TOP) floorplan
+top-place:
+	$(KWB_ORFS_TOP) place
+top-clean:
+	$(KWB_ORFS_TOP) clean_all
+
+# CI
+# The partition through placement in a variant of its own, then the floorplan
+# check on the placed database and on its bad case. Placement is neither
+# timing nor routability driven here: CI checks constraints, grid, legality
+# and floorplan, not timing. The hooks fail the run on an unconnected supply
+# (check_power_grid), an SDC query that matches nothing, an illegal cell or
+# macro (check_placement) and an unconstrained endpoint (check_setup).
+KWB_CI_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/ci
+KWB_ORFS_CI = $(KWB_ORFS_PART) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+  SKIP_REPORT_METRICS=1
+ci-part-place:
+	$(KWB_ORFS_CI) clean_synth clean_floorplan clean_place
+	$(KWB_ORFS_CI) place
+	KWB_LEVEL=kwb_part KWB_ODB=$(KWB_CI_RESULTS)/3_place.odb \
+	  KWB_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_part/config.mk \
+	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk check-floorplan-case \
+	  KWB_CASE_ODB=$(KWB_CI_RESULTS)/3_place.odb
+
+# The top's netlist for the early constraint checks, with the partition as a
+# black box when its views are not built.
+KWB_CI_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/ci
+ci-top-synth:
+	$(KWB_ORFS_TOP) FLOW_VARIANT=ci clean_synth
+	$(KWB_ORFS_TOP) FLOW_VARIANT=ci synth
+	cp $(KWB_CI_TOP_RESULTS)/1_2_yosys.v $(KWB_CI_TOP_RESULTS)/1_synth.v
+
+# The check must fail on the flipped macro case, and for that reason.
+check-floorplan-case:
+	KWB_LEVEL=kwb_part KWB_ODB=$(KWB_CASE_ODB) KWB_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_part/config.mk \
+	  KWB_CASE=$(KWB_FLOW_ROOT)/tests/cases/floorplan_flipped_macro.tcl \
+	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  > $(KWB_WORK)/check_floorplan_case.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FAIL|case|FLOORPLAN)' $(KWB_WORK)/check_floorplan_case.log; \
+	if [ $$status -eq 0 ]; then echo "floorplan check passed a flipped macro"; exit 1; fi; \
+	grep -q '^FAIL orientation' $(KWB_WORK)/check_floorplan_case.log || \
+	  { echo "floorplan check failed, but not on the flipped macro"; exit 1; }
+
+# An including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(KWB_INCLUDER_GOAL)

@@ -1,0 +1,25 @@
+export DESIGN_NAME = kwb_part
+export DESIGN_NICKNAME = kwb_part
+include $(dir $(DESIGN_CONFIG))../scripts/asap7.mk
+
+# SOURCES
+export VERILOG_FILES = $(wildcard $(KWB_ROOT)/rtl/kwb_part*.sv) \
+  $(KWB_ROOT)/rtl/kwb_clock_gate.sv $(KWB_ROOT)/rtl/kwb_regfile_64x64.sv
+export SDC_FILE = $(KWB_ROOT)/flow/kwb_part/func.sdc
+export KWB_SDC = $(SDC_FILE)
+export KWB_IN_FLOW = 1
+
+# FLOORPLAN
+# Outline and utilization are derived in the floorplan note.
+export DIE_AREA = 0 0 82.62 136.89
+export CORE_AREA = 1.08 1.08 81.54 135.81
+export KWB_DATA_MACROS = *u_data*
+export KWB_MASK_MACROS = *u_meta*
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# SCAN
+export KWB_SCAN_CHAINS = 0 1 2 3

@@ -1,0 +1,70 @@
+# QUERIES
+# Every query must match, or a constraint would silently cover nothing.
+proc kwb_must {query patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set objects [{*}$query $pattern]
+    if {[llength $objects] == 0} {
+      error "SDC: $query $pattern matches nothing"
+    }
+    lappend found {*}$objects
+  }
+  return $found
+}
+
+# CLOCKS
+create_clock -name clk_core -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# The flow leaves test_mode and scan_en free, so that shift paths get hold
+# repair from this file too.
+if {![info exists ::env(KWB_IN_FLOW)]} {
+  # Functional mode: clock gates follow their enables and no chain shifts.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: no chain shifts.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The macro has only a typical view.
+set_timing_derate -early -cell_delay 0.90 [kwb_must get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [kwb_must get_lib_cells */fakeregfile_64x64]
+
+# PORT LOADS
+set scan_inputs [kwb_must get_ports {scan_in[*]}]
+set scan_outputs [kwb_must get_ports {scan_out[*]}]
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[lsearch $scan_inputs $port] < 0} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {[lsearch $scan_outputs $port] < 0} { lappend data_outputs $port }
+}
+set_load 8 [all_outputs]
+if {![info exists ::kwb_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+# Derived in the partition budget note. Data ports face top registers within
+# 40 um of the pin, scan ports come straight from top pins. scan_en and
+# test_mode are constant in this mode and take the data budget, which leaves
+# the flow room for the scan enable tree.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 180 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 115 $data_outputs
+set_output_delay {*}$outside -min -20 $data_outputs
+set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

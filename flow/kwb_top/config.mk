@@ -1,0 +1,39 @@
+export DESIGN_NAME = kwb_top
+export DESIGN_NICKNAME = kwb_top
+include $(dir $(DESIGN_CONFIG))../scripts/asap7.mk
+
+# PARTITION ABSTRACT
+# Written by 'make part-abstract', one corner a session. Without the views
+# (a clean checkout) the top still synthesizes, with the partition as a
+# black box from its RTL ports.
+export KWB_PART_VIEWS = $(WORK_HOME)/views/kwb_part
+export ADDITIONAL_LEFS += $(wildcard $(KWB_PART_VIEWS)/kwb_part.lef)
+export KWB_BLOCK_SLOW_LIBS = $(wildcard $(KWB_PART_VIEWS)/kwb_part_slow.lib)
+export KWB_BLOCK_FAST_LIBS = $(wildcard $(KWB_PART_VIEWS)/kwb_part_fast.lib)
+export ADDITIONAL_LIBS += $(KWB_BLOCK_SLOW_LIBS)
+export SYNTH_BLACKBOXES = kwb_part
+
+# SOURCES
+# With its views, the partition is a Liberty cell and its RTL stays out.
+KWB_TOP_RTL = $(filter-out $(KWB_ROOT)/rtl/kwb_part%.sv,$(wildcard $(KWB_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(KWB_TOP_RTL) \
+  $(if $(KWB_BLOCK_SLOW_LIBS),,$(wildcard $(KWB_ROOT)/rtl/kwb_part*.sv))
+export SDC_FILE = $(KWB_ROOT)/flow/kwb_top/func.sdc
+export KWB_SDC = $(SDC_FILE)
+export KWB_IN_FLOW = 1
+
+# FLOORPLAN
+# Outline derived in the floorplan note.
+export DIE_AREA = 0 0 371 195
+export CORE_AREA = 1.08 1.08 369.92 193.92
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(KWB_ROOT)/flow/kwb_top/layer_rc.tcl
+
+# SCAN
+export KWB_SCAN_CHAINS = 16 17 18 19

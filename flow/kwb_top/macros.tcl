@@ -1,0 +1,50 @@
+source $::env(KWB_SCRIPTS)/floorplan_utils.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+# PARTITIONS
+# Four in a row on the south band, with plain channels between them.
+set partitions [kwb_macros kwb_part *]
+if {[llength $partitions] != 4} {
+  error "expected four partitions, found $partitions"
+}
+set part_master [$db findMaster kwb_part]
+set part_width [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set channel 10.0
+set south_band 12.0
+set row_width [expr {4 * $part_width + 3 * $channel}]
+set x [expr {($core_lx + $core_ux - $row_width) / 2.0}]
+set part_y [expr {[ord::dbu_to_microns [$core yMin]] + $south_band}]
+foreach name $partitions {
+  lassign [kwb_place_macro $name $x $part_y R0] right top
+  set x [expr {$right + $channel}]
+}
+
+# LANDING MACROS
+# One row of ten upright macros in the middle of the north band, lane 0 west
+# and lane 1 east. Pairs stand back to back so that each channel between
+# pairs takes the pins of two macros.
+set landing [kwb_macros fakeregfile_64x64 *]
+if {[llength $landing] != 10} {
+  error "expected ten landing macros, found $landing"
+}
+set macro_master [$db findMaster fakeregfile_64x64]
+set macro_width [ord::dbu_to_microns [$macro_master getWidth]]
+set macro_height [ord::dbu_to_microns [$macro_master getHeight]]
+set pin_channel 10.0
+set north_strip 6.0
+set pair_width [expr {2 * $macro_width}]
+set landing_width [expr {5 * $pair_width + 4 * $pin_channel}]
+set x [expr {($core_lx + $core_ux - $landing_width) / 2.0}]
+set y [expr {$core_uy - $north_strip - $macro_height}]
+foreach {west_name east_name} $landing {
+  lassign [kwb_place_macro $west_name $x $y R0] right top
+  lassign [kwb_place_macro $east_name $right $y MY] right top
+  set x [expr {$right + $pin_channel}]
+}

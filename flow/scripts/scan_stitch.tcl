@@ -1,0 +1,97 @@
+# Stitch the scan flops into chains by location, after global placement.
+# Flops are cut into equal stripes from west to east, one chain a stripe, and
+# each stripe is walked in rows from north to south, turning at each row.
+# SDFH has only QN, so the data inverts at every flop of a chain.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(KWB_SCAN_CHAINS)
+set band [ord::microns_to_dbu 2.7]
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y [$inst getName]]
+  }
+}
+set count [llength $flops]
+if {$count < [llength $chains]} {
+  error "Scan stitch: $count scan flops for [llength $chains] chains"
+}
+
+# ORDER
+set flops [lsort -integer -index 0 $flops]
+set stripes {}
+set first 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set last [expr {($chain + 1) * $count / [llength $chains] - 1}]
+  set stripe {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop x y name
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? $x : -$x}]
+    lappend stripe [list $row $key $name]
+  }
+  set stripe [lsort -integer -index 1 $stripe]
+  set stripe [lsort -integer -decreasing -index 0 $stripe]
+  lappend stripes [lmap flop $stripe {lindex $flop 2}]
+  set first [expr {$last + 1}]
+}
+
+# STITCH
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $record "# chain scan_in scan_out flops; then one flop a line, scan_in end first; every flop inverts"
+
+foreach chain $chains stripe $stripes {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    error "Scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_chain_in_$chain"]
+    $in_port connect $previous
+  }
+  puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $stripe]"
+
+  foreach name $stripe {
+    set flop [$block findInst $name]
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      error "Scan stitch: $name has no net on QN"
+    }
+    puts $record $name
+  }
+
+  # The RTL ties scan_out low. The tie is taken off and the last flop drives
+  # the port through a buffer placed on top of it.
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if {$old_net ne "NULL"} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]] &&
+          [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
+  $out_port connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_end_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [[$block findInst [lindex $stripe end]] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+close $record
+utl::info FLW 902 "Scan stitch: $count flops in [llength $chains] chains, order in $::env(RESULTS_DIR)/scan_chains.txt"

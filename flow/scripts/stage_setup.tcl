@@ -1,0 +1,8 @@
+# Sourced by every ORFS stage after its SDC. ORFS reads back the SDC that it
+# writes between stages, and write_sdc leaves out the derates, so they are
+# set again here with the values of the SDC files.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]

@@ -1,0 +1,28 @@
+# One corner a session, so that each view gets its own clock-to-output. The
+# SDC is read without drivers on the ports, because write_timing_model would
+# count the clock port's driver into every arc.
+
+set corner $::env(KWB_CORNER)
+set source $::env(KWB_SOURCE)
+set views $::env(KWB_VIEWS)
+file mkdir $views
+
+read_db $::env(KWB_RESULTS)/$source.odb
+foreach lib $::env(KWB_LIBS) {
+  read_liberty $lib
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+set ::kwb_views 1
+if {[string match 4_* $source] || [string match 5_* $source] || [string match 6_* $source]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(KWB_SDC)
+estimate_parasitics -placement
+
+# The top's tree reaches the partition pin; only the latency inside counts.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name kwb_part_$corner -cell_name kwb_part $views/kwb_part_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/kwb_part.lef
+}
