@@ -7,3 +7,38 @@ name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/kwb_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/kwb_part/shift.sdc"]
+
+# PARTITION PORT BUDGETS
+# Every port faces a top register within 40 um; the derivation is in the
+# specification, section Partition budgets.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.18]
+output_ns = [-0.02, 0.115]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 8.0
