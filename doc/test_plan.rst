@@ -25,7 +25,7 @@ How the bench works
 
 Every output is sampled and every input is driven at the falling edge of ``clk``. In each cycle the monitors first read the cycle's outputs, then the agents choose the cycle's inputs, so a credit, verdict or drain seen in cycle t can be answered in cycle t + 1 at the earliest, as the interface asks.
 
-- The adapter sends a line or a read only when it holds a credit, counts credits from E8 on, and gives each pending read a tag that no other pending read holds.
+- The adapter sends a line or a read only when it holds a credit, counts credits from E8 on, and gives each pending read a tag that no other pending read holds. A run can pair the lanes, so that a line goes out only together with one on the other lane in the same cycle.
 - The controller grants drain credits from E8 on and never holds more than 63 outstanding. Each partition runs in one of three modes: keep-up (63 outstanding), on demand (no more credits than the partition's pending lines and fetches need) or held. It returns a fetch with the DRAM line as it stands, returns a read after its verdict, and after ``hit`` = 1 only once the named slot has drained. Return delays are drawn per run.
 - The AXI4-Lite master changes its inputs only in the cycle after a ``reg_phase`` cycle, holds ``valid`` until the handshake, and treats a handshake as taking place at an edge that ``reg_phase`` marks.
 
@@ -115,14 +115,14 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - both lanes at full rate with uniformly random addresses and reads mixed in (1,500 cycles), then both lanes into partitions 0 and 1 and then 2 and 3, one line each per cycle (600 cycles each), then reads alone; controller keeps up. Prints ``FIGURE ingress_lines_per_cycle`` (phase 1 after 200 cycles), ``FIGURE partition_lines_per_cycle`` (least of lines accepted and drained per cycle by one partition in phase 2) and ``FIGURE verdict_latency_cycles`` (longest latency without contention); gives the switching activity for power
      - DR-6, throughput and latency
    * - ``+test=ordering``
-     - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; both lanes write one address in one cycle; in each partition twice, lines of both lanes and reads to three addresses of one bank queue in the top behind a full read table and are then released; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
-     - DR-1, DR-2, DR-9, lines of both lanes in one cycle
+     - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; both lanes write one address in one cycle; in each partition, the lanes paired into it for three passes of 66 pairs (398 lines) to three addresses of one bank, with a single lane 0 line between passes, which moves every later pair by one place in the partition's order of acceptance; in each partition twice, lines of both lanes and reads to three addresses of one bank queue in the top behind a full read table and are then released; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
+     - DR-1, DR-2, DR-9, lines of both lanes in one cycle, long runs of paired lines into one partition
    * - ``+test=hazard``
-     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; three pending lines to one address before two reads on both ports in one cycle, full and partial
-     - DR-3, DR-4, same-cycle line and read, youngest line named, reads of both ports in one cycle
+     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; in each partition while stalled, a line and then a read to its address at offsets 0 to 12 cycles; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; in each partition: three pending lines to one address before two reads on both ports in one cycle, full and partial; twice, 56 held lines to four addresses with a read after every fourth line; three lines to one address held behind a read, the last two placed after lines to another address have drained
+     - DR-3, DR-4, same-cycle line and read, youngest line named from many slots, reads of both ports in one cycle
    * - ``+test=partial``
-     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back
-     - fetch and merge, fetch returns against ingress
+     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back; in each partition, a full partition of 63 full lines and one partial line, each behind an older read to its address, left idle for 16 cycles after the merge
+     - fetch and merge, fetch returns against ingress, merged and held data in a full partition
    * - ``+test=backpressure``
      - every drain credit and read return withheld until landing FIFOs, read queues and two read tables are full, status registers read at quiescence, then released; then each partition in turn without credits or returns while traffic runs
      - full FIFOs, queues and tables, credit accounting
@@ -130,7 +130,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - every register at reset, unmapped reads and writes (``SLVERR``), writes to read-only registers, ``CONTROL`` under each ``wstrb``, ``drain_enable`` stopping and restarting each partition with ``PART_STATUS`` and ``LANE_STATUS`` read while held, counters after traffic with hits, ``ERROR`` set by each cause and cleared by RW1C under ``wstrb``, and register accesses with ``test_mode`` = 1
      - registers, DR-14
    * - ``+test=errors``
-     - both read ports present one tag to one partition in a cycle and a younger line waits for the second return; a reused tag whose younger read takes a freed read table entry, where the first return must release only the older read's line; a tag reused while pending in another partition; in each partition eight reads sharing two tags, each followed by a line to its address, returned one tag at a time so that each return must release exactly the oldest read's line; every one of the 64 tags reused while pending, with ``ERROR`` read and cleared each time; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return to the slot of a partial line that waits for an older read; flags and counts read back
+     - in each partition: both read ports present one tag in a cycle and a younger line waits for the second return, and a reused tag whose younger read takes a read table entry freed after the older read was placed, where the first return must release only the older read's line; a tag reused while pending in another partition; in each partition fourteen reads sharing two tags that fill the read table behind two filler reads with two lines waiting on each, every read followed by a line to its address, returned one tag at a time so that each return must release exactly the oldest read's line; every one of the 64 tags reused while pending, with ``ERROR`` read and cleared each time; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return to the slot of a partial line that waits for an older read; flags and counts read back
      - DR-10, DR-8, stale returns
    * - ``+test=reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port from the seventh cycle of the reset up to E3; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6
@@ -145,7 +145,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 6 seconds together on the RTL, about 26,000 cycles.
+The twelfth run is free. On this machine all eleven runs take about 5 seconds together on the RTL, about 33,000 cycles.
 
 What is not covered
 -------------------

@@ -174,6 +174,7 @@ module kwb_tb;
   longint         first_port_credit [2];
   kwb_read_item   read_items [int unsigned];
   bit             idle_garbage;
+  bit             lane_pair;            // both lanes send in one cycle or neither does
 
   // Channel controller
   int             credit_mode [4];
@@ -666,7 +667,13 @@ module kwb_tb;
     bit active;
     kwb_line_item line_sent [2];
     kwb_read_item read_sent [2];
+    bit lane_ready [2];
     active = !core_in_reset;
+
+    for (int k = 0; k < 2; k++)
+      lane_ready[k] = lane_queue[k].size() > 0 && lane_credits[k] > 0 && !lane_hold[k] && lane_queue[k][0].at <= now;
+    if (lane_pair && !(lane_ready[0] && lane_ready[1]))
+      lane_ready = '{0, 0};
 
     for (int k = 0; k < 2; k++) begin
       line_sent[k] = null;
@@ -694,7 +701,7 @@ module kwb_tb;
       if (!active)
         continue;
 
-      if (lane_queue[k].size() > 0 && lane_credits[k] > 0 && !lane_hold[k] && lane_queue[k][0].at <= now) begin
+      if (lane_ready[k]) begin
         kwb_line_item item = lane_queue[k].pop_front();
         if (item.exact)
           model.check("scenario_timing", item.at == now,
@@ -1094,6 +1101,7 @@ module kwb_tb;
     end
     lane_hold = '{0, 0};
     port_hold = '{0, 0};
+    lane_pair = 1'b0;
     wait_idle(timeout, "end of run");
     wait_quiet(20, 200, "end of run");
     expect_all_registers();
@@ -1181,6 +1189,12 @@ module kwb_tb;
     if (item.line == null)
       return 0;
     return item.line.fetched;
+  endfunction
+
+  function automatic bit was_fetch_returned(kwb_line_item item);
+    if (item.line == null)
+      return 0;
+    return item.line.fetch_returned;
   endfunction
 
   // Cycles of events not yet seen read as a far future
@@ -1354,6 +1368,43 @@ module kwb_tb;
                   "lane 1 drained before lane 0 for one address in one cycle");
     end
 
+    // Both lanes into one partition in one cycle whenever they hold credits,
+    // to three addresses of one bank, in three passes of 66 pairs. A single
+    // line between passes moves lane 1's lines onto the entries of the
+    // partition's order of acceptance that lane 0's lines held in the pass
+    // before, and each pass covers more than one wrap of that order.
+    for (int part = 0; part < 4; part++) begin
+      logic [23:0] pool [3];
+      kwb_line_item pairs [$];
+      int apart = 0;
+      foreach (pool[i])
+        pool[i] = random_addr(part, 7);
+      set_credits(part, CREDIT_KEEPUP);
+      for (int pass = 0; pass < 3; pass++) begin
+        kwb_line_item single;
+        lane_pair = 1'b1;
+        for (int i = 0; i < 66; i++) begin
+          pairs.push_back(push_line(0, pool[rng.range(0, 2)]));
+          pairs.push_back(push_line(1, pool[rng.range(0, 2)]));
+        end
+        while (!queues_empty())
+          cycles(1);
+        lane_pair = 1'b0;
+        if (pass < 2) begin
+          single = push_line(0, pool[0]);
+          while (single.sent_cycle < 0)
+            cycles(1);
+        end
+      end
+      wait_idle(1000, "paired lanes");
+      for (int i = 0; i < pairs.size(); i += 2)
+        if (pairs[i].sent_cycle != pairs[i + 1].sent_cycle)
+          apart++;
+      model.check("scenario", apart == 0, $sformatf("paired lanes: %0d pairs into partition %0d not sent in one cycle",
+                  apart, part));
+      set_credits(part, CREDIT_DEMAND);
+    end
+
     // DR-2 with withheld drain credits
     for (int lane = 0; lane < 2; lane++) begin
       logic [23:0] target = random_addr(0);
@@ -1507,6 +1558,26 @@ module kwb_tb;
             end
     wait_idle(1000, "DR-3");
 
+    // A line and then a read to its address at offsets 0 to 12 cycles in every
+    // partition while it is stalled, so that some offset brings the line into
+    // the partition in the cycle of the read's lookup however long each path is
+    for (int part = 0; part < 4; part++) begin
+      wait_part_empty(part, 200);
+      set_credits(part, CREDIT_HOLD);
+      for (int offset = 0; offset <= 12; offset++) begin
+        logic [23:0] target = random_addr(part);
+        longint start = now + 3;
+        kwb_read_item read;
+        void'(push_line(offset % 2, target, 32'hFFFF_FFFF, start, 1));
+        read = push_read((offset / 2) % 2, target, start + offset, 1);
+        wait_verdict(read, 60, "line before read");
+        model.check("scenario", was_hit(read),
+                    $sformatf("line %0d cycles before a read to stalled partition %0d, hit 0", offset, part));
+      end
+      set_credits(part, CREDIT_DEMAND);
+    end
+    wait_idle(1000, "line before read");
+
     // DR-4: a return retires the read as a younger line to its address enters
     read_delay_min = 1;
     read_delay_max = 4;
@@ -1526,34 +1597,105 @@ module kwb_tb;
       end
     wait_idle(500, "DR-4");
 
-    // Several pending lines to one address: the verdict names the youngest,
-    // and two reads on both ports in one cycle count the same lines
-    for (int variant = 0; variant < 2; variant++) begin
-      logic [23:0] target = random_addr(2);
-      logic [31:0] be = variant ? 32'h0F0F_0F0F : 32'hFFFF_FFFF;
-      kwb_line_item youngest;
+    // Several pending lines to one address in every partition: the verdict
+    // names the youngest, and two reads on both ports in one cycle count the
+    // same lines
+    for (int part = 0; part < 4; part++)
+      for (int variant = 0; variant < 2; variant++) begin
+        logic [23:0] target = random_addr(part);
+        logic [31:0] be = variant ? 32'h0F0F_0F0F : 32'hFFFF_FFFF;
+        kwb_line_item youngest;
+        kwb_read_item read;
+        kwb_read_item twin;
+        wait_part_empty(part, 200);
+        set_credits(part, CREDIT_HOLD);
+        void'(push_line(0, target, be));
+        void'(push_line(1, target, be));
+        youngest = push_line(0, target, be);
+        read = push_read(1, target, now + 12, 1);
+        twin = push_read(0, target, now + 12, 1);
+        wait_verdict(read, 100, "youngest");
+        model.check("scenario", was_hit(read) && was_hit(twin) && verdict_cycle(twin) < verdict_cycle(read),
+                    "three pending lines, both reads of one cycle not hit in port order");
+        cycles(3);
+        set_credits(part, CREDIT_DEMAND);
+        wait_idle(500, "youngest");
+        model.check("scenario", was_returned(read) && return_cycle(read) > drain_cycle(youngest),
+                    "read returned before the youngest line drained");
+      end
+
+    // 56 lines to four addresses held in each partition, with a read to one
+    // of them after every fourth line, so that verdicts name many different
+    // slots while older lines to the address are pending
+    for (int part = 0; part < 4; part++)
+      for (int round = 0; round < 2; round++) begin
+        logic [23:0] pool [4];
+        foreach (pool[i])
+          pool[i] = random_addr(part);
+        wait_part_empty(part, 300);
+        set_credits(part, CREDIT_HOLD);
+        for (int i = 0; i < 56; i++) begin
+          void'(push_line(i % 2, pool[rng.range(0, 3)], rng.chance(20) ? random_be() : 32'hFFFF_FFFF, now + i / 2));
+          if (i % 4 == 3)
+            void'(push_read((i / 4) % 2, pool[rng.range(0, 3)], now + i / 2 + 1));
+        end
+        cycles(40);
+        for (int wait_count = 0; wait_count < 100 && model.parts[part].unverdicted.size() > 0; wait_count++)
+          cycles(1);
+        model.check("scenario", model.parts[part].lines.size() == 56 && model.parts[part].unverdicted.size() == 0,
+                    $sformatf("many lines: partition %0d holds %0d lines, %0d reads without a verdict", part,
+                              model.parts[part].lines.size(), model.parts[part].unverdicted.size()));
+        set_credits(part, CREDIT_DEMAND);
+        wait_idle(600, "many lines");
+      end
+
+    // Lines to one address held behind an older read while lines to another
+    // address come and go, so that the youngest line is allocated after slots
+    // were freed and need not hold the highest or lowest slot of the three
+    for (int part = 0; part < 4; part++) begin
+      logic [23:0] target = random_addr(part, 3);
+      logic [23:0] other = random_addr(part, 11);
+      kwb_read_item target_read;
+      kwb_read_item other_read;
       kwb_read_item read;
       kwb_read_item twin;
-      wait_part_empty(2, 200);
-      set_credits(2, CREDIT_HOLD);
-      void'(push_line(0, target, be));
-      void'(push_line(1, target, be));
-      youngest = push_line(0, target, be);
+      kwb_line_item youngest;
+      longint start;
+      wait_part_empty(part, 200);
+      target_read = push_read(0, target, now + 2, 1);
+      other_read = push_read(1, other, now + 2, 1);
+      target_read.manual_return = 1'b1;
+      other_read.manual_return = 1'b1;
+      wait_verdict(other_read, 60, "youngest after freed slots");
+      for (int i = 0; i < 3; i++)
+        void'(push_line(i % 2, other));
+      void'(push_line(0, target));
+      cycles(12);
+      push_return(part, 1'b0, other_read.tag, now + 2);
+      start = now;
+      while (model.parts[part].lines.size() > 1 && now < start + 100)
+        cycles(1);
+      model.check("scenario", model.parts[part].lines.size() == 1,
+                  $sformatf("youngest after freed slots: %0d lines of partition %0d pending", model.parts[part].lines.size(), part));
+      void'(push_line(1, target, 32'hFFFF_FFFF, now + 2, 1));
+      youngest = push_line(0, target, 32'hFFFF_FFFF, now + 3, 1);
       read = push_read(1, target, now + 12, 1);
       twin = push_read(0, target, now + 12, 1);
-      wait_verdict(read, 100, "youngest");
-      model.check("scenario", was_hit(read) && was_hit(twin) && verdict_cycle(twin) < verdict_cycle(read),
-                  "three pending lines, both reads of one cycle not hit in port order");
+      wait_verdict(read, 100, "youngest after freed slots");
+      model.check("scenario", was_hit(read) && was_hit(twin) && !was_drained(youngest),
+                  "youngest after freed slots: three lines held behind a read, verdicts not hit");
       cycles(3);
-      set_credits(2, CREDIT_DEMAND);
-      wait_idle(500, "youngest");
-      model.check("scenario", was_returned(read) && return_cycle(read) > drain_cycle(youngest), "read returned before the youngest line drained");
+      push_return(part, 1'b0, target_read.tag, now + 2);
+      wait_idle(500, "youngest after freed slots");
+      model.check("scenario", was_returned(read) && return_cycle(read) > drain_cycle(youngest),
+                  "youngest after freed slots: read returned before the youngest line drained");
     end
   endtask
 
   // Partial lines, fetches and merges
   task automatic test_partial();
     logic [23:0] pool [24];
+    logic [31:0] merge_be [3] = '{32'h5A5A_A5A5, 32'h0, 32'hFFFF_00FF};
     require_traffic();
     require("fetch_partial");
     require("fetch_before_drain");
@@ -1599,6 +1741,39 @@ module kwb_tb;
       void'(push_line(1, target, 32'h0));
       wait_idle(500, "empty line");
       model.check("scenario", was_drained(empty), "line with no byte enabled did not drain");
+    end
+
+    // A full partition: 63 full lines to one address and then a partial line
+    // to another wait behind an older read to each address, so that the
+    // partial line fetches and merges and then nothing enters or drains for
+    // a while. The enables leave bytes of every data macro to the fetch return.
+    for (int part = 0; part < 4; part++) begin
+      logic [23:0] crowd = random_addr(part, 2);
+      logic [23:0] target = random_addr(part, 9);
+      kwb_read_item crowd_read;
+      kwb_read_item read;
+      kwb_line_item line;
+      longint start;
+      wait_part_empty(part, 300);
+      crowd_read = push_read(0, crowd, now + 2, 1);
+      read = push_read(1, target, now + 2, 1);
+      crowd_read.manual_return = 1'b1;
+      read.manual_return = 1'b1;
+      for (int i = 0; i < PART_SLOTS - 1; i++)
+        void'(push_line(i % 2, crowd, 32'hFFFF_FFFF, now + 3));
+      line = push_line(1, target, merge_be[part % 3], now + 3);
+      wait_verdict(read, 60, "full partition");
+      start = now;
+      while (!was_fetch_returned(line) && now < start + 200)
+        cycles(1);
+      cycles(16);
+      model.check("scenario", model.parts[part].lines.size() == PART_SLOTS && was_fetch_returned(line) &&
+                  !was_drained(line), $sformatf("full partition: %0d lines held, partial line not merged and waiting",
+                  model.parts[part].lines.size()));
+      push_return(part, 1'b0, read.tag, now + 2);
+      wait_drained(line, 100, "full partition");
+      push_return(part, 1'b0, crowd_read.tag, now + 2);
+      wait_idle(300, "full partition");
     end
   endtask
 
@@ -1766,61 +1941,66 @@ module kwb_tb;
     require("scenario");
     wait_credits();
 
-    // Both read ports present one tag to one partition in one cycle
-    begin
-      logic [23:0] first_addr = random_addr(0);
-      logic [23:0] second_addr = random_addr(0);
+    // Both read ports present one tag to one partition in one cycle, in every partition
+    for (int part = 0; part < 4; part++) begin
+      logic [23:0] first_addr = random_addr(part);
+      logic [23:0] second_addr = random_addr(part);
       kwb_read_item first = push_read(0, first_addr, now + 3, 1, 5);
       kwb_read_item second = push_read(1, second_addr, now + 3, 1, 5);
       kwb_line_item line;
       first.manual_return = 1'b1;
       second.manual_return = 1'b1;
       wait_verdict(second, 60, "DR-10");
-      line = push_line(0, second_addr);
+      line = push_line(part % 2, second_addr);
       cycles(10);
-      push_return(0, 1'b0, 5, now + 2);
+      push_return(part, 1'b0, 5, now + 2);
       cycles(40);
       model.check("scenario", was_returned(first) && !was_returned(second) && !was_drained(line),
                   "DR-10: the first return did not retire exactly the older read");
-      push_return(0, 1'b0, 5, now + 2);
+      push_return(part, 1'b0, 5, now + 2);
       wait_drained(line, 100, "DR-10");
       wait_quiet(20, 200, "DR-10");
       expect_register(REG_ERROR);
       axi_write(REG_ERROR, 32'h7);
     end
 
-    // The younger of two reads with one tag takes a lower table entry
-    begin
+    // The younger of two reads with one tag takes a table entry freed after
+    // the older read was placed, in every partition, with a line behind each
+    // read; the first return must release only the older read's line
+    for (int part = 0; part < 4; part++) begin
       kwb_read_item fillers [3];
       kwb_read_item first;
       kwb_read_item second;
       kwb_line_item first_line;
       kwb_line_item second_line;
-      logic [23:0] first_addr = random_addr(0);
-      logic [23:0] second_addr = random_addr(0);
+      logic [23:0] first_addr = random_addr(part);
+      logic [23:0] second_addr = random_addr(part);
+      int freed = part % 3;
       foreach (fillers[i]) begin
-        fillers[i] = push_read(i % 2, random_addr(0), 0, 0, 20 + i);
+        fillers[i] = push_read(i % 2, random_addr(part), 0, 0, 20 + i);
         fillers[i].manual_return = 1'b1;
       end
-      first = push_read(0, first_addr, 0, 0, 6);
+      first = push_read(part % 2, first_addr, 0, 0, 6);
       first.manual_return = 1'b1;
       wait_verdict(first, 60, "tag reuse entries");
-      push_return(0, 1'b0, 20, now + 2);
+      push_return(part, 1'b0, 20 + freed, now + 2);
       cycles(8);
-      second = push_read(1, second_addr, 0, 0, 6);
+      second = push_read(1 - part % 2, second_addr, 0, 0, 6);
       second.manual_return = 1'b1;
       wait_verdict(second, 60, "tag reuse entries");
       first_line = push_line(0, first_addr);
       second_line = push_line(1, second_addr);
       cycles(12);
-      push_return(0, 1'b0, 6, now + 2);
+      push_return(part, 1'b0, 6, now + 2);
       cycles(40);
       model.check("scenario", was_drained(first_line) && !was_drained(second_line),
                   "a return with a reused tag did not retire exactly the older read");
-      push_return(0, 1'b0, 6, now + 2);
-      push_return(0, 1'b0, 21, now + 3);
-      push_return(0, 1'b0, 22, now + 4);
+      push_return(part, 1'b0, 6, now + 2);
+      for (int i = 0; i < 3; i++)
+        if (i != freed)
+          push_return(part, 1'b0, 20 + i, now + 3 + i);
       wait_drained(second_line, 100, "tag reuse entries");
+      wait_idle(200, "tag reuse entries");
       wait_quiet(20, 200, "tag reuse entries");
       model.check("scenario", model.error_flags[0], "tag reuse not expected by the model");
       expect_register(REG_ERROR);
@@ -1841,8 +2021,10 @@ module kwb_tb;
       axi_write(REG_ERROR, 32'h7);
     end
 
-    // Reads sharing two tags in each partition, returned one tag at a time.
-    // Freed filler entries scatter the shared tags over the read table.
+    // Fourteen reads sharing two tags in each partition, returned one tag at
+    // a time. Two freed filler entries scatter the shared tags over the read
+    // table, which the fourteen reads then fill. Two lines to the address of
+    // each filler that stays wait for its return at the end.
     for (int part = 0; part < 4; part++) begin
       kwb_read_item fillers [4];
       logic [5:0] tags [2];
@@ -1856,16 +2038,20 @@ module kwb_tb;
       cycles(20);
       push_return(part, 1'b0, 50, now + 2);
       push_return(part, 1'b0, 52, now + 3);
+      for (int i = 1; i < 4; i += 2) begin
+        void'(push_line(0, fillers[i].addr));
+        void'(push_line(1, fillers[i].addr));
+      end
       cycles(6);
       base = now + 3;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 14; i++) begin
         kwb_read_item read = push_read(i % 2, random_addr(part, rng.range(0, 3)), base + 3 * i, 1,
                                        tags[rng.range(0, 1)]);
         read.manual_return = 1'b1;
         void'(push_line(i % 2, read.addr, 32'hFFFF_FFFF, base + 3 * i + 1, 1));
       end
-      cycles(40);
-      for (int i = 0; i < 8; i++) begin
+      cycles(60);
+      for (int i = 0; i < 14; i++) begin
         int tag = -1;
         foreach (model.parts[part].reads[j])
           if (model.parts[part].reads[j].tag == tags[0] || model.parts[part].reads[j].tag == tags[1])
@@ -2301,6 +2487,7 @@ module kwb_tb;
     traffic_on = 1'b0;
     axi_reset_phase = 0;
     idle_garbage = 1'b1;
+    lane_pair = 1'b0;
     finished = 1'b0;
 
     // Power-up with both resets together
