@@ -1,4 +1,4 @@
-// Landing FIFO of one ingress lane, 64 lines in five macros with a one-line stage for its head.
+// Landing FIFO of one ingress lane, 64 lines in five macros, read straight into a line register.
 module kwb_landing_fifo (
   input  logic         clk,
   input  logic         reset_n,
@@ -19,8 +19,8 @@ module kwb_landing_fifo (
   // HEAD LINE
   output logic         head_valid,
   output logic [1:0]   head_partition,
-  output logic [309:0] head_line,        // {addr[23:2], be, data}
   input  logic         pop,
+  output logic [309:0] line_out,         // {addr[23:2], be, data} of the line popped in the previous cycle
 
   // COMPLETION AND STATUS
   output logic         cp_valid,
@@ -35,32 +35,31 @@ module kwb_landing_fifo (
   logic            port_valid_q;
   logic [WORD-1:0] port_word_q;
 
-  logic [6:0]      occupancy_q;      // macros, read in flight and stage
-  logic [6:0]      stored_q;         // macros only
+  logic [6:0]      stored_q;         // lines in the macros, head included
   logic [5:0]      write_pointer_q;
-  logic [5:0]      read_pointer_q;
-  logic            fetch_q;          // the head is the macro read data of this cycle
-  logic            stage_valid_q;    // the head is the stage register
-  logic [WORD-1:0] stage_q;
-  logic            stage_clk;
+  logic [5:0]      read_pointer_q;   // the head entry
+  logic [5:0]      read_next_q;      // read_pointer_q + 1
+  logic            fetch_q;          // the macro read data is the head
+  logic [1:0]      partition_q [64];
+  logic [1:0]      head_partition_q;
+  (* keep *) logic [1:0] partition_now;
+  (* keep *) logic [1:0] partition_next;
 
-  logic [6:0]      occupancy_same;
-  logic [6:0]      occupancy_less;
   logic [6:0]      stored_more;
   logic [6:0]      stored_less;
-  logic            keep;
-  logic            bypass;
-  logic            store;
+  logic [6:0]      stored_after_pop;
+  logic            issue_kept;
+  logic            issue_popped;
   logic            issue;
-  logic            stage_load;
-  logic            capture;
-  logic [WORD-1:0] stage_next;
-  logic [WORD-1:0] head_word;
+  logic [5:0]      read_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [319:0]    macro_write_word;
   logic [319:0]    macro_read_word;      // two spare bits in the fifth macro
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [WORD-1:0] head_word;
 
+  logic            line_clk;
+  logic [309:0]    line_q;
   logic            credit_q;
   logic            cp_valid_q;
   logic [5:0]      cp_tag_q;
@@ -85,80 +84,90 @@ module kwb_landing_fifo (
   end
 
   // A line sent without a credit finds the FIFO full and is dropped.
-  assign accept = port_valid_q & ~occupancy_q[6];
+  assign accept = port_valid_q & ~stored_q[6];
   assign accept_partition = port_word_q[289:288];
 
   // FLOW CONTROL
-  // The head is the stage register, or the macro read data in the cycle after a read. A
-  // head that is not taken is kept in the stage, and the next read is issued only in a cycle
-  // in which the head leaves or there is none, so one line per cycle flows from the macros
-  // with a single stage register.
-  assign head_valid = stage_valid_q | fetch_q;
-  assign keep = head_valid & ~pop;
-  assign bypass = accept & (stored_q == '0) & ~keep;
-  assign store = accept & ~bypass;
-  assign issue = (stored_q != '0) & ~keep;
-  assign capture = keep & fetch_q;
-  assign stage_load = capture | bypass;
-
-  // Pop, store and issue arrive late, so they only select between precomputed counts.
-  assign occupancy_same = occupancy_q + 7'(accept);
-  assign occupancy_less = occupancy_q + 7'(accept) - 7'd1;
+  // Every line goes through the macros. The head is the macro read data, and a head that is
+  // not popped is read again from the same entry, so the read data never has to be held in
+  // a register. Pop only picks between reads and counts prepared from registers.
+  assign head_valid = fetch_q;
   assign stored_more = stored_q + 7'd1;
   assign stored_less = stored_q - 7'd1;
+  assign stored_after_pop = accept ? stored_q : stored_less;
+  assign issue_kept = stored_q != '0;
+  assign issue_popped = stored_q > 7'd1;
+  assign issue = pop ? issue_popped : issue_kept;
+  assign read_address = pop ? read_next_q : read_pointer_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      occupancy_q <= '0;
       stored_q <= '0;
       write_pointer_q <= '0;
       read_pointer_q <= '0;
+      read_next_q <= 6'd1;
       fetch_q <= 1'b0;
-      stage_valid_q <= 1'b0;
     end else begin
-      occupancy_q <= pop ? occupancy_less : occupancy_same;
-      stored_q <= (store == issue) ? stored_q : (store ? stored_more : stored_less);
-      write_pointer_q <= store ? write_pointer_q + 6'd1 : write_pointer_q;
-      read_pointer_q <= issue ? read_pointer_q + 6'd1 : read_pointer_q;
+      stored_q <= pop ? stored_after_pop : (accept ? stored_more : stored_q);
+      write_pointer_q <= accept ? write_pointer_q + 6'd1 : write_pointer_q;
+      read_pointer_q <= pop ? read_next_q : read_pointer_q;
+      read_next_q <= pop ? read_next_q + 6'd1 : read_next_q;
       fetch_q <= issue;
-      stage_valid_q <= keep | bypass;
     end
   end
 
+  // PARTITION OF EACH ENTRY
+  // The head's partition is kept in flops beside the macros, so the lane pick never waits
+  // for macro read data.
+  always_ff @(posedge clk) begin
+    if (accept)
+      partition_q[write_pointer_q] <= accept_partition;
+  end
+
+  // Both reads of the array are kept apart, so that pop selects between them last.
+  assign partition_now = partition_q[read_pointer_q];
+  assign partition_next = partition_q[read_next_q];
+
+  always_ff @(posedge clk) begin
+    head_partition_q <= pop ? partition_next : partition_now;
+  end
+
+  assign head_partition = head_partition_q;
+
   // MACROS
+  // Every entry that is read was written at an earlier edge, so a read never meets the write
+  // of its own entry.
   assign macro_write_word = {2'b00, port_word_q};
 
   for (genvar m = 0; m < 5; m++) begin : g_macro
     kwb_regfile_64x64 u_macro (
       .clk           (clk),
       .read_enable   (issue),
-      .read_address  (read_pointer_q),
+      .read_address  (read_address),
       .read_data     (macro_read_word[64*m +: 64]),
-      .write_enable  (store),
+      .write_enable  (accept),
       .write_address (write_pointer_q),
       .write_data    (macro_write_word[64*m +: 64]),
       .write_mask    ({64{1'b1}})
     );
   end
 
-  // STAGE
-  assign stage_next = ({WORD{capture}} & macro_read_word[WORD-1:0]) | ({WORD{~capture}} & port_word_q);
+  assign head_word = macro_read_word[WORD-1:0];
 
-  kwb_clock_gate u_stage_gate (
+  // LINE REGISTER
+  // Loads the head whenever there is one, so after a pop it holds the popped line.
+  kwb_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (stage_load),
+    .enable      (fetch_q),
     .test_enable (test_mode),
-    .gated_clk   (stage_clk)
+    .gated_clk   (line_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    stage_q <= stage_next;
+  always_ff @(posedge line_clk) begin
+    line_q <= {head_word[311:290], head_word[287:0]};
   end
 
-  // HEAD
-  assign head_word = ({WORD{stage_valid_q}} & stage_q) | ({WORD{~stage_valid_q}} & macro_read_word[WORD-1:0]);
-  assign head_partition = head_word[289:288];
-  assign head_line = {head_word[311:290], head_word[287:0]};
+  assign line_out = line_q;
 
   // CREDIT AND COMPLETION
   always_ff @(posedge clk) begin
@@ -178,14 +187,14 @@ module kwb_landing_fifo (
   assign ing_credit = credit_q;
   assign cp_valid = cp_valid_q;
   assign cp_tag = cp_tag_q;
-  assign occupancy = occupancy_q;
+  assign occupancy = stored_q;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(pop && !head_valid));
       assert (!(pop && grant));
-      assert (!(fetch_q && stage_valid_q));
+      assert (!(fetch_q && stored_q == '0));
     end
   end
 

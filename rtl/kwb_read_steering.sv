@@ -17,10 +17,11 @@ module kwb_read_steering (
   // ORDER AGAINST LINES
   input  logic [1:0]        line_accept,
   input  logic [1:0][1:0]   line_partition,
-  input  logic [3:0][7:0]   handed,
-  input  logic [3:0]        line_load,
-  output logic [3:0]        read_waiting,
-  output logic [3:0][7:0]   read_lines,
+  input  logic [3:0]        line_returned,   // a line was loaded toward its partition in the previous cycle
+  output logic [3:0]        oldest_held,     // the oldest held read, and its count of older lines
+  output logic [3:0][7:0]   held_lines,
+  output logic [3:0]        next_held,       // the read after it
+  output logic [3:0][7:0]   next_lines,
 
   // PARTITIONS
   input  logic [3:0]        rq_ready,
@@ -37,7 +38,8 @@ module kwb_read_steering (
   logic [23:0]           port_addr_q [2];
   logic [5:0]            port_tag_q [2];
 
-  logic [7:0]            handed_count [4];
+  logic [7:0]            handed_q [4];
+  logic [7:0]            handed_more_q [4];
   logic [7:0]            lines_accepted_q [4];
   logic [7:0]            lines_through [4];
   logic [3:0]            lines_now;
@@ -57,15 +59,23 @@ module kwb_read_steering (
   logic [1:0]            free_entry [2];
   logic [ENTRIES-1:0]    entry_write;
 
-  logic [CANDIDATES-1:0] candidate_valid;
-  logic [1:0]            candidate_partition [CANDIDATES];
-  logic [2:0]            candidate_sequence [CANDIDATES];
   logic [7:0]            candidate_lines [CANDIDATES];
   logic [21:0]           candidate_addr [CANDIDATES];
   logic [5:0]            candidate_tag [CANDIDATES];
 
   logic [CANDIDATES-1:0] oldest [4];
+  logic [3:0]            oldest_waiting;
   logic [7:0]            oldest_lines [4];
+  logic [CANDIDATES-1:0] second [4];
+  logic [3:0]            second_waiting;
+  logic [7:0]            second_lines [4];
+  logic [2:0]            held [4];
+  logic [1:0]            port_to [4];
+  logic [3:0]            port_match;
+  logic [7:0]            handed_next [4];
+  logic [7:0]            handed_more_next [4];
+  logic [ENTRIES-1:0]    entry_match_q;
+  logic [ENTRIES-1:0]    entry_match_more_q;
   logic [21:0]           oldest_addr [4];
   logic [5:0]            oldest_tag [4];
   logic [3:0]            release_read;
@@ -105,7 +115,21 @@ module kwb_read_steering (
   // wait in the top (128 in the FIFOs and 3 in a steering queue), so the counts never wrap
   // onto a waiting read.
   for (genvar p = 0; p < 4; p++) begin : g_lines
-    assign handed_count[p] = handed[p];
+    // Lines handed over are counted here from the queue space returns, which reach the lanes
+    // a cycle after each load. With this cycle's return added, the count is exact.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        handed_q[p] <= '0;
+        handed_more_q[p] <= 8'd1;
+      end else if (line_returned[p]) begin
+        handed_q[p] <= handed_more_q[p];
+        handed_more_q[p] <= handed_more_q[p] + 8'd1;
+      end
+    end
+
+    assign handed_next[p] = line_returned[p] ? handed_more_q[p] : handed_q[p];
+    assign handed_more_next[p] = line_returned[p] ? handed_more_q[p] + 8'd1 : handed_more_q[p];
+
     assign lines_now[p] = (line_accept[0] && line_partition[0] == 2'(p)) || (line_accept[1] && line_partition[1] == 2'(p));
     assign lines_through[p] = lines_accepted_q[p] + 8'(line_accept[0] && line_partition[0] == 2'(p)) + 8'(line_accept[1] && line_partition[1] == 2'(p));
 
@@ -147,17 +171,11 @@ module kwb_read_steering (
   // CANDIDATES
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      candidate_valid[k] = read_accept[k];
-      candidate_partition[k] = port_partition[k];
-      candidate_sequence[k] = port_sequence[k];
       candidate_lines[k] = lines_accepted_q[port_partition[k]];
       candidate_addr[k] = port_addr_q[k][23:2];
       candidate_tag[k] = port_tag_q[k];
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      candidate_valid[2 + e] = entry_valid_q[e];
-      candidate_partition[2 + e] = entry_partition_q[e];
-      candidate_sequence[2 + e] = entry_sequence_q[e];
       candidate_lines[2 + e] = entry_lines_q[e];
       candidate_addr[2 + e] = entry_addr_q[e];
       candidate_tag[2 + e] = entry_tag_q[e];
@@ -166,33 +184,60 @@ module kwb_read_steering (
 
   // RELEASE
   // The oldest held read of a partition goes once every older line to the partition has been
-  // handed over, at the latest in the same cycle as the read. A read still in its port
-  // register is compared against the lines accepted before its cycle, which keeps the adder
-  // off this path. A line accepted in the same cycle cannot be handed over yet, so such a
-  // read simply waits a cycle in its queue.
+  // handed over, in an earlier cycle than the read. A read still in its port register is
+  // compared against the lines accepted before its cycle, and a line accepted in the same
+  // cycle cannot be handed over yet, so such a read simply waits a cycle in its queue.
+  // Port reads are placed in order by the count of reads held for their partition, and each
+  // queue entry compares its line count with the lines handed over a cycle ahead, so no adder
+  // or partition mux sits in front of the release.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      held[p] = reads_accepted_q[p] - reads_released_q[p];
+      port_to[p][0] = read_accept[0] && port_partition[0] == 2'(p);
+      port_to[p][1] = read_accept[1] && port_partition[1] == 2'(p);
+      port_match[p] = line_returned[p] ? lines_accepted_q[p] == handed_more_q[p] : lines_accepted_q[p] == handed_q[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      oldest[p][0] = port_to[p][0] && held[p] == 3'd0;
+      oldest[p][1] = port_to[p][1] && (port_to[p][0] ? held[p] == 3'd7 : held[p] == 3'd0);
+      second[p][0] = port_to[p][0] && held[p] == 3'd1;
+      second[p][1] = port_to[p][1] && (port_to[p][0] ? held[p] == 3'd0 : held[p] == 3'd1);
+      for (int e = 0; e < ENTRIES; e++) begin
+        oldest[p][2 + e] = entry_valid_q[e] && entry_partition_q[e] == 2'(p) && entry_sequence_q[e] == reads_released_q[p];
+        second[p][2 + e] = entry_valid_q[e] && entry_partition_q[e] == 2'(p) && entry_sequence_q[e] == reads_released_q[p] + 3'd1;
+      end
       oldest_lines[p] = '0;
       oldest_addr[p] = '0;
       oldest_tag[p] = '0;
+      second_lines[p] = '0;
       for (int c = 0; c < CANDIDATES; c++) begin
-        oldest[p][c] = candidate_valid[c] && candidate_partition[c] == 2'(p) && candidate_sequence[c] == reads_released_q[p];
         oldest_lines[p] = oldest_lines[p] | ({8{oldest[p][c]}} & candidate_lines[c]);
         oldest_addr[p] = oldest_addr[p] | ({22{oldest[p][c]}} & candidate_addr[c]);
         oldest_tag[p] = oldest_tag[p] | ({6{oldest[p][c]}} & candidate_tag[c]);
+        second_lines[p] = second_lines[p] | ({8{second[p][c]}} & candidate_lines[c]);
       end
-      read_waiting[p] = |oldest[p];
+      oldest_waiting[p] = |oldest[p];
+      second_waiting[p] = |second[p];
     end
   end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      release_read[p] = read_waiting[p] & rq_ready[p] & ~((oldest[p][0] | oldest[p][1]) & lines_now[p]) & ((handed_count[p] == oldest_lines[p]) | (line_load[p] & (handed_count[p] + 8'd1 == oldest_lines[p])));
+      release_read[p] = rq_ready[p] & (((oldest[p][0] | oldest[p][1]) & port_match[p] & ~lines_now[p]) | (|(oldest[p][2 +: ENTRIES] & (line_returned[p] ? entry_match_more_q : entry_match_q))));
     end
   end
 
+  // The steering queues see the oldest and the next read of each partition, and choose
+  // between them with rq_valid, so that a read released now no longer holds back younger
+  // lines from the next cycle on.
   for (genvar p = 0; p < 4; p++) begin : g_release
-    assign read_lines[p] = oldest_lines[p];
+    assign oldest_held[p] = oldest_waiting[p];
+    assign held_lines[p] = oldest_lines[p];
+    assign next_held[p] = second_waiting[p];
+    assign next_lines[p] = second_lines[p];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -263,6 +308,20 @@ module kwb_read_steering (
       lines_q <= lines_through[port_partition[e / 4]];
       addr_q <= port_addr_q[e / 4][23:2];
       tag_q <= port_tag_q[e / 4];
+    end
+
+    // MATCH FLAGS
+    // Both flags hold for the next cycle, when line_returned picks one: the count equals the
+    // lines handed over before that cycle, or those and one more.
+    logic [1:0] partition_next;
+    logic [7:0] lines_next;
+
+    assign partition_next = entry_write[e] ? port_partition[e / 4] : partition_q;
+    assign lines_next = entry_write[e] ? lines_through[port_partition[e / 4]] : lines_q;
+
+    always_ff @(posedge clk) begin
+      entry_match_q[e] <= lines_next == handed_next[partition_next];
+      entry_match_more_q[e] <= lines_next == handed_more_next[partition_next];
     end
 
     assign entry_partition_q[e] = partition_q;

@@ -13,7 +13,7 @@ module kwb_steering_queue (
   output logic [1:0]   kept,             // lines left after this cycle's hand-over
 
   // HAND-OVER
-  input  logic         load,             // the head goes to the partition in the next cycle
+  input  logic         load,             // the head, or the first push of this cycle, goes to the partition in the next cycle
   output logic         in_valid,
   output logic [309:0] in_line
 );
@@ -85,7 +85,7 @@ module kwb_steering_queue (
   always_ff @(posedge clk) begin
     if (reset_n) begin
       assert (!(push_second && !push_first));
-      assert (!(load && kept == 2'd0));
+      assert (!(load && kept == 2'd0 && !push_first));
       assert (!(push_first && kept == 2'd3));
       assert (!(push_second && kept == 2'd2));
     end

@@ -150,7 +150,7 @@ module kwb_top (
   logic [1:0][1:0]     line_partition;
   logic [1:0]          head_valid;
   logic [1:0][1:0]     head_partition;
-  logic [1:0][309:0]   head_line;
+  logic [1:0][309:0]   lane_line;
   logic [1:0]          pop;
   logic [1:0][6:0]     lane_lines;
 
@@ -161,10 +161,11 @@ module kwb_top (
   logic [1:0]          rc_credit;
   logic [1:0]          read_accept;
   logic [1:0][5:0]     read_tag;
-  logic [3:0]          read_waiting;
-  logic [3:0][7:0]     read_lines;
-  logic [3:0][7:0]     handed;
-  logic [3:0]          line_load;
+  logic [3:0]          oldest_held;
+  logic [3:0][7:0]     held_lines;
+  logic [3:0]          next_held;
+  logic [3:0][7:0]     next_lines;
+  logic [3:0]          line_returned;
 
   // PARTITION SIDE
   logic [3:0]          in_valid;
@@ -273,8 +274,8 @@ module kwb_top (
       .accept_partition (line_partition[k]),
       .head_valid       (head_valid[k]),
       .head_partition   (head_partition[k]),
-      .head_line        (head_line[k]),
       .pop              (pop[k]),
+      .line_out         (lane_line[k]),
       .cp_valid         (cp_valid[k]),
       .cp_tag           (cp_tag[k]),
       .occupancy        (lane_lines[k])
@@ -291,12 +292,14 @@ module kwb_top (
     .accept_partition (line_partition),
     .head_valid       (head_valid),
     .head_partition   (head_partition),
-    .head_line        (head_line),
     .pop              (pop),
-    .read_waiting     (read_waiting),
-    .read_lines       (read_lines),
-    .handed           (handed),
-    .line_load        (line_load),
+    .lane_line        (lane_line),
+    .oldest_held      (oldest_held),
+    .held_lines       (held_lines),
+    .next_held        (next_held),
+    .next_lines       (next_lines),
+    .read_released    (rq_valid),
+    .line_returned    (line_returned),
     .in_ready         (in_ready),
     .in_valid         (in_valid),
     .in_line          (in_line)
@@ -323,10 +326,11 @@ module kwb_top (
     .read_tag       (read_tag),
     .line_accept    (line_accept),
     .line_partition (line_partition),
-    .handed         (handed),
-    .line_load      (line_load),
-    .read_waiting   (read_waiting),
-    .read_lines     (read_lines),
+    .line_returned  (line_returned),
+    .oldest_held    (oldest_held),
+    .held_lines     (held_lines),
+    .next_held      (next_held),
+    .next_lines     (next_lines),
     .rq_ready       (rq_ready),
     .rq_valid       (rq_valid),
     .rq_addr        (rq_addr),
@@ -451,45 +455,161 @@ module kwb_top (
         drain_enable_q[p] <= drain_enable[p];
     end
 
-    kwb_part u_part (
-      .clk           (clk),
-      .rst_n         (part_reset_n[p]),
-      .test_mode     (test_mode),
-      .scan_en       (scan_en),
-      .scan_in       (scan_in[4*p +: 4]),
-      .scan_out      (scan_out[4*p +: 4]),
-      .in_valid      (in_valid[p]),
-      .in_addr       (in_line[p][309:288]),
-      .in_data       (in_line[p][255:0]),
-      .in_be         (in_line[p][287:256]),
-      .in_ready      (in_ready[p]),
-      .rq_valid      (rq_valid[p]),
-      .rq_addr       (rq_addr[p]),
-      .rq_tag        (rq_tag[p]),
-      .rq_ready      (rq_ready[p]),
-      .vd_valid      (part_vd_valid[p]),
-      .vd_tag        (part_vd_tag[p]),
-      .vd_hit        (part_vd_hit[p]),
-      .vd_slot       (part_vd_slot[p]),
-      .dr_valid      (part_dr_valid[p]),
-      .dr_fetch      (part_dr_fetch[p]),
-      .dr_addr       (part_dr_addr[p]),
-      .dr_slot       (part_dr_slot[p]),
-      .dr_data       (part_dr_data[p]),
-      .dr_crc        (part_dr_crc[p]),
-      .dr_credit     (part_dr_credit[p]),
-      .rr_valid      (part_rr_valid[p]),
-      .rr_fetch      (part_rr_fetch[p]),
-      .rr_id         (part_rr_id[p]),
-      .rr_data       (part_rr_data[p]),
-      .drain_enable  (drain_enable_q[p]),
-      .stale_read    (part_stale_read[p]),
-      .stale_fetch   (part_stale_fetch[p]),
-      .lines_pending (part_lines_pending[p]),
-      .reads_pending (part_reads_pending[p])
-    );
-
   end
+
+  // PARTITION INSTANCES
+  // The hardened partitions keep fixed instance names, so they stand outside the loop.
+  kwb_part u_part0 (
+    .clk           (clk),
+    .rst_n         (part_reset_n[0]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[0 +: 4]),
+    .scan_out      (scan_out[0 +: 4]),
+    .in_valid      (in_valid[0]),
+    .in_addr       (in_line[0][309:288]),
+    .in_data       (in_line[0][255:0]),
+    .in_be         (in_line[0][287:256]),
+    .in_ready      (in_ready[0]),
+    .rq_valid      (rq_valid[0]),
+    .rq_addr       (rq_addr[0]),
+    .rq_tag        (rq_tag[0]),
+    .rq_ready      (rq_ready[0]),
+    .vd_valid      (part_vd_valid[0]),
+    .vd_tag        (part_vd_tag[0]),
+    .vd_hit        (part_vd_hit[0]),
+    .vd_slot       (part_vd_slot[0]),
+    .dr_valid      (part_dr_valid[0]),
+    .dr_fetch      (part_dr_fetch[0]),
+    .dr_addr       (part_dr_addr[0]),
+    .dr_slot       (part_dr_slot[0]),
+    .dr_data       (part_dr_data[0]),
+    .dr_crc        (part_dr_crc[0]),
+    .dr_credit     (part_dr_credit[0]),
+    .rr_valid      (part_rr_valid[0]),
+    .rr_fetch      (part_rr_fetch[0]),
+    .rr_id         (part_rr_id[0]),
+    .rr_data       (part_rr_data[0]),
+    .drain_enable  (drain_enable_q[0]),
+    .stale_read    (part_stale_read[0]),
+    .stale_fetch   (part_stale_fetch[0]),
+    .lines_pending (part_lines_pending[0]),
+    .reads_pending (part_reads_pending[0])
+  );
+
+  kwb_part u_part1 (
+    .clk           (clk),
+    .rst_n         (part_reset_n[1]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[4 +: 4]),
+    .scan_out      (scan_out[4 +: 4]),
+    .in_valid      (in_valid[1]),
+    .in_addr       (in_line[1][309:288]),
+    .in_data       (in_line[1][255:0]),
+    .in_be         (in_line[1][287:256]),
+    .in_ready      (in_ready[1]),
+    .rq_valid      (rq_valid[1]),
+    .rq_addr       (rq_addr[1]),
+    .rq_tag        (rq_tag[1]),
+    .rq_ready      (rq_ready[1]),
+    .vd_valid      (part_vd_valid[1]),
+    .vd_tag        (part_vd_tag[1]),
+    .vd_hit        (part_vd_hit[1]),
+    .vd_slot       (part_vd_slot[1]),
+    .dr_valid      (part_dr_valid[1]),
+    .dr_fetch      (part_dr_fetch[1]),
+    .dr_addr       (part_dr_addr[1]),
+    .dr_slot       (part_dr_slot[1]),
+    .dr_data       (part_dr_data[1]),
+    .dr_crc        (part_dr_crc[1]),
+    .dr_credit     (part_dr_credit[1]),
+    .rr_valid      (part_rr_valid[1]),
+    .rr_fetch      (part_rr_fetch[1]),
+    .rr_id         (part_rr_id[1]),
+    .rr_data       (part_rr_data[1]),
+    .drain_enable  (drain_enable_q[1]),
+    .stale_read    (part_stale_read[1]),
+    .stale_fetch   (part_stale_fetch[1]),
+    .lines_pending (part_lines_pending[1]),
+    .reads_pending (part_reads_pending[1])
+  );
+
+  kwb_part u_part2 (
+    .clk           (clk),
+    .rst_n         (part_reset_n[2]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[8 +: 4]),
+    .scan_out      (scan_out[8 +: 4]),
+    .in_valid      (in_valid[2]),
+    .in_addr       (in_line[2][309:288]),
+    .in_data       (in_line[2][255:0]),
+    .in_be         (in_line[2][287:256]),
+    .in_ready      (in_ready[2]),
+    .rq_valid      (rq_valid[2]),
+    .rq_addr       (rq_addr[2]),
+    .rq_tag        (rq_tag[2]),
+    .rq_ready      (rq_ready[2]),
+    .vd_valid      (part_vd_valid[2]),
+    .vd_tag        (part_vd_tag[2]),
+    .vd_hit        (part_vd_hit[2]),
+    .vd_slot       (part_vd_slot[2]),
+    .dr_valid      (part_dr_valid[2]),
+    .dr_fetch      (part_dr_fetch[2]),
+    .dr_addr       (part_dr_addr[2]),
+    .dr_slot       (part_dr_slot[2]),
+    .dr_data       (part_dr_data[2]),
+    .dr_crc        (part_dr_crc[2]),
+    .dr_credit     (part_dr_credit[2]),
+    .rr_valid      (part_rr_valid[2]),
+    .rr_fetch      (part_rr_fetch[2]),
+    .rr_id         (part_rr_id[2]),
+    .rr_data       (part_rr_data[2]),
+    .drain_enable  (drain_enable_q[2]),
+    .stale_read    (part_stale_read[2]),
+    .stale_fetch   (part_stale_fetch[2]),
+    .lines_pending (part_lines_pending[2]),
+    .reads_pending (part_reads_pending[2])
+  );
+
+  kwb_part u_part3 (
+    .clk           (clk),
+    .rst_n         (part_reset_n[3]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in[12 +: 4]),
+    .scan_out      (scan_out[12 +: 4]),
+    .in_valid      (in_valid[3]),
+    .in_addr       (in_line[3][309:288]),
+    .in_data       (in_line[3][255:0]),
+    .in_be         (in_line[3][287:256]),
+    .in_ready      (in_ready[3]),
+    .rq_valid      (rq_valid[3]),
+    .rq_addr       (rq_addr[3]),
+    .rq_tag        (rq_tag[3]),
+    .rq_ready      (rq_ready[3]),
+    .vd_valid      (part_vd_valid[3]),
+    .vd_tag        (part_vd_tag[3]),
+    .vd_hit        (part_vd_hit[3]),
+    .vd_slot       (part_vd_slot[3]),
+    .dr_valid      (part_dr_valid[3]),
+    .dr_fetch      (part_dr_fetch[3]),
+    .dr_addr       (part_dr_addr[3]),
+    .dr_slot       (part_dr_slot[3]),
+    .dr_data       (part_dr_data[3]),
+    .dr_crc        (part_dr_crc[3]),
+    .dr_credit     (part_dr_credit[3]),
+    .rr_valid      (part_rr_valid[3]),
+    .rr_fetch      (part_rr_fetch[3]),
+    .rr_id         (part_rr_id[3]),
+    .rr_data       (part_rr_data[3]),
+    .drain_enable  (drain_enable_q[3]),
+    .stale_read    (part_stale_read[3]),
+    .stale_fetch   (part_stale_fetch[3]),
+    .lines_pending (part_lines_pending[3]),
+    .reads_pending (part_reads_pending[3])
+  );
 
   // STATUS AND COUNTERS
   kwb_event_counters u_counters (
