@@ -78,11 +78,12 @@ ci-part-place:
 	  KWB_CASE_ODB=$(KWB_CI_RESULTS)/3_place.odb
 
 # The top's netlist for the early constraint checks, with the partition as a
-# black box when its views are not built.
+# black box when its views are not built. Only the Yosys netlist is made:
+# OpenROAD cannot link it without the partition's LEF.
 KWB_CI_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/ci
 ci-top-synth:
 	$(KWB_ORFS_TOP) FLOW_VARIANT=ci clean_synth
-	$(KWB_ORFS_TOP) FLOW_VARIANT=ci synth
+	$(KWB_ORFS_TOP) FLOW_VARIANT=ci $(KWB_CI_TOP_RESULTS)/1_2_yosys.v
 	cp $(KWB_CI_TOP_RESULTS)/1_2_yosys.v $(KWB_CI_TOP_RESULTS)/1_synth.v
 
 # The check must fail on the flipped macro case, and for that reason.

@@ -1,6 +1,3 @@
-# Usage: KWB_LEVEL=kwb_part KWB_ODB=placed.odb KWB_CONFIG=flow/kwb_part/config.mk \
-#        [KWB_CASE=tests/cases/...tcl] openroad -exit check_floorplan.tcl
-
 # TARGETS
 set targets {
   kwb_part {

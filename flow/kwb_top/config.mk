@@ -24,8 +24,8 @@ export KWB_IN_FLOW = 1
 
 # FLOORPLAN
 # Outline derived in the floorplan note.
-export DIE_AREA = 0 0 371 195
-export CORE_AREA = 1.08 1.08 369.92 193.92
+export DIE_AREA = 0 0 371 207
+export CORE_AREA = 1.08 1.08 369.92 205.92
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

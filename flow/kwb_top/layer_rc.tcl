@@ -1,3 +1,4 @@
+# UPPER METALS
 # The platform gives M8 and M9 no resistance, which stops the IR drop
 # analysis of the final report (PSM-0021). Values from the kit's extraction
 # rules, in the units of the platform's own settings.

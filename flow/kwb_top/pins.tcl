@@ -52,12 +52,14 @@ kwb_place_edge $reads north {M5 M7} [expr {$middle - 12.0}] [expr {$middle + 12.
 kwb_place_edge $lane1 north {M5 M7} [expr {$middle + 12.0}] [expr {$width - $corner}]
 
 # WEST EDGE
-# The clock enters at the middle. Register block ports face the register
-# block at the west end of the north band, scan and reset ports lie below.
+# The clock enters at the middle. Every other west pin faces the north band,
+# where the register block, reset control and scan ends sit: below the band
+# a route from the edge would have to climb beside partition 0.
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set band_bottom [expr {1.08 + 12.0 + $part_height + 1.0}]
 set register_ports [concat [kwb_ports axi_*] [kwb_ports reg_phase]]
 set test_ports [kwb_other_ports [list $lane0 $lane1 $reads $register_ports clk \
   [kwb_ports dr*] [kwb_ports rr*] [kwb_ports vd*] [kwb_ports cp*]]]
 set clock_y [expr {$height / 2.0}]
 kwb_place_pin_at clk west M4 $clock_y
-kwb_place_edge $test_ports west {M4 M6} $corner [expr {$clock_y - 2.0}]
-kwb_place_edge $register_ports west {M4 M6} [expr {$clock_y + 2.0}] [expr {$height - $corner}]
+kwb_place_edge [concat $test_ports $register_ports] west {M4 M6} $band_bottom [expr {$height - $corner}]

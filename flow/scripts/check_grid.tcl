@@ -1,5 +1,6 @@
-# Every grid shape must reach the supply pins. Cells are not placed yet, so
-# they are checked after detailed placement.
+# SUPPLY GRID
+# Cells are not placed yet, so only the grid's own shapes are checked here,
+# and the cells after detailed placement.
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $::env(REPORTS_DIR)/grid_$net.rpt
 }

@@ -1,7 +1,7 @@
-# Legal placement, every cell on both supplies, every endpoint constrained,
-# and no unclocked register.
+# PLACEMENT
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/check_placement.rpt
 
+# SUPPLIES
 # Cells added since the grid was built are put on the supplies by the grid's
 # rules, and a supply pin that no rule reaches is an error. check_power_grid
 # then checks that every cell touches the grid.
@@ -24,6 +24,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt
 }
 
+# CONSTRAINTS
 set report $::env(REPORTS_DIR)/check_setup.rpt
 sta::redirect_file_begin $report
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

@@ -1,3 +1,4 @@
+# TIMING REPAIR
 # Budgets move to the mean clock arrival once the tree is built, so the SDC is
 # read again here and only then is timing repaired.
 set ::clock_tree_built 1

@@ -1,6 +1,4 @@
-# Placed timing at SS, read as sign-off reads the functional mode (scan_en and
-# test_mode held at 0), with parasitics estimated from placement.
-
+# DESIGN AT SS
 read_db $::env(KWB_ODB)
 foreach lib $::env(KWB_LIBS) {
   read_liberty $lib
@@ -9,9 +7,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {[info exists ::env(KWB_CTS)]} {
   set ::clock_tree_built 1
 }
+# Without KWB_IN_FLOW the SDC holds scan_en and test_mode at 0, as sign-off
+# reads the functional mode.
 read_sdc $::env(KWB_SDC)
 estimate_parasitics -placement
 
+# REPORTS
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end

@@ -1,8 +1,3 @@
-# Stitch the scan flops into chains by location, after global placement.
-# Flops are cut into equal stripes from west to east, one chain a stripe, and
-# each stripe is walked in rows from north to south, turning at each row.
-# SDFH has only QN, so the data inverts at every flop of a chain.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(KWB_SCAN_CHAINS)
@@ -22,6 +17,8 @@ if {$count < [llength $chains]} {
 }
 
 # ORDER
+# Flops are cut into equal stripes from west to east, one chain a stripe, and
+# each stripe is walked in rows from north to south, turning at each row.
 set flops [lsort -integer -index 0 $flops]
 set stripes {}
 set first 0
@@ -41,6 +38,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 
 # STITCH
+# SDFH has only QN, so the data inverts at every flop of a chain.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $record "# chain scan_in scan_out flops; then one flop a line, scan_in end first; every flop inverts"
@@ -56,6 +54,20 @@ foreach chain $chains stripe $stripes {
     set previous [odb::dbNet_create $block "scan_chain_in_$chain"]
     $in_port connect $previous
   }
+  # The chain ends at whichever end of its walk lies nearer its scan_out
+  # pin, which keeps the unregistered path to that output short.
+  set pin_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set distances {}
+  foreach name [list [lindex $stripe 0] [lindex $stripe end]] {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend distances [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
+  if {[lindex $distances 0] < [lindex $distances 1]} {
+    set stripe [lreverse $stripe]
+  }
+
   puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $stripe]"
 
   foreach name $stripe {

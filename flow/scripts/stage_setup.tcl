@@ -1,7 +1,10 @@
-# Sourced by every ORFS stage after its SDC. ORFS reads back the SDC that it
-# writes between stages, and write_sdc leaves out the derates, so they are
-# set again here with the values of the SDC files.
+# PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# DERATES
+# Every ORFS stage reads back the SDC that the stage before wrote, and
+# write_sdc leaves out the derates, so they are set again here with the
+# values of the SDC files.
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]

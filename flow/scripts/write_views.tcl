@@ -1,7 +1,5 @@
-# One corner a session, so that each view gets its own clock-to-output. The
-# SDC is read without drivers on the ports, because write_timing_model would
-# count the clock port's driver into every arc.
-
+# DESIGN
+# One corner a session, so that each view gets its own clock-to-output.
 set corner $::env(KWB_CORNER)
 set source $::env(KWB_SOURCE)
 set views $::env(KWB_VIEWS)
@@ -13,6 +11,8 @@ foreach lib $::env(KWB_LIBS) {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
+# The SDC is read without drivers on the ports, because write_timing_model
+# would count the clock port's driver into every arc.
 set ::kwb_views 1
 if {[string match 4_* $source] || [string match 5_* $source] || [string match 6_* $source]} {
   set ::clock_tree_built 1

@@ -1,5 +1,4 @@
-# Bad input for the floorplan check: one macro of the west column is turned
-# so that its pins face the core edge. The check must fail on orientation.
+# A west column macro turned so that its pins face the core edge
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [$inst getOrient] eq "MY"} {
     $inst setPlacementStatus PLACED

@@ -52,13 +52,15 @@ Signals route on M2 to M6.
 
 | Item | Value |
 |---|---|
-| Die | 371 x 195 um (1.90 to 1), core 1.08 um inside |
+| Die | 371 x 207 um (1.79 to 1), core 1.08 um inside |
 | Partitions | four of 82.62 x 136.89 um in a row, 10 um channels, on a 12 um south band |
-| North band | 44 um above the partitions |
+| North band | 56 um above the partitions |
 | Landing macro row | ten upright macros, 123.9 x 28 um, 6 um below the north edge |
-| Cells at synthesis | 33,920 of its own (estimate 13,000), 8,965 flops |
+| Cells at synthesis | 31,436 of its own (estimate 13,000), 9,325 flops, 4,790 um2 before scan |
 
-The row of partitions is 4 x 82.62 + 3 x 10 = 360.5 um wide and is centred. The height is the south band (12 um), a partition (136.89 um) and the north band, which must hold the macro row with its halos, the lane and read registers along the north edge and the steering queues below the row. The top's own cells (about 5,900 um2 with scan) fill a quarter of the area left beside the partitions and macros.
+The row of partitions is 4 x 82.62 + 3 x 10 = 360.5 um wide and is centred. The height is the south band (12 um), a partition (136.89 um) and the north band, which holds the macro row with its halos, the lane and read registers along the north edge, the steering queues below the row, and the register block at its west end.
+
+The north band was first 44 um (371 x 195 um, 1.90 to 1). Global routing then overflowed by 68,000 gcells, nearly all horizontal. The partition views block M1 to M6 over their whole area, so every horizontal route must stay in the bands and channels, and the north band also carries both lanes to all four steering queues. At 56 um the overflow after two rip-up passes fell to 16,500. The outline is now further from 2:1, and the top is not yet routable: see the placement note.
 
 ### Macros
 
@@ -70,7 +72,7 @@ The landing macros of lane 0 stand in the west half of the row and those of lane
 |---|---|---|
 | north | lane 0 west, read commands in the middle, lane 1 east | M5, M7 |
 | south | each partition's `drN_*`, `rrN_*`, `vdN_*` under that partition, `cp0_*` and `cp1_*` in the channels | M5, M7 |
-| west | `clk` at the middle, scan and reset below it, AXI4-Lite and `reg_phase` above it | M4, M6 |
+| west | `clk` at the middle, all others beside the north band (scan, test, reset, AXI4-Lite, `reg_phase`) | M4, M6 |
 
 ### Power grid
 
