@@ -8,7 +8,7 @@ import klayout.lay as lay
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 platform = os.path.join(flow_home, "platforms", "asap7")
 def_path, png_path = sys.argv[1], sys.argv[2]
-extra_lefs = sys.argv[3:]
+extra_lefs = [os.path.abspath(path) for path in sys.argv[3:]]
 
 # LEF AND DEF
 options = db.LoadLayoutOptions()
@@ -52,5 +52,7 @@ while not layers.at_end():
         view.set_layer_properties(layers, props)
     layers.next()
 view.zoom_fit()
-view.save_image(png_path, 700, 900)
+box = top.dbbox()
+width = 800
+view.save_image(png_path, width, int(width * box.height() / box.width()) + 20)
 print(f"wrote {png_path}")
