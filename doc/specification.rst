@@ -232,3 +232,104 @@ Power
 - Top: its own cells as in a partition, M7 straps to join M6 to M8, and an M8 and M9 mesh.
 - Sources are bump sites on M9, one per rail in each 40 um square of the die. The channel pair's bump map is not given, so this is an assumption that the integration notes repeat.
 - Static IR drop is 2% per rail in all, shared out as 0.8% inside a partition (5.0 mV of 0.63 V) and 1.2% in the top (7.6 mV), because the drops of the two levels add. Each macro is taken at 1.5 mW. Power and IR are read at SS.
+
+Partition budgets
+-----------------
+
+Every partition port faces a top register within 40 um, with no logic between. The budgets count from the mean clock arrival at the partition's registers (partition pin at 230 ps, sinks 160 to 240 ps after it). Top registers that launch into a partition sit late in the window (430 to 480 ps) and top registers that capture from it sit early (380 to 430 ps). Clock-to-output, setup and hold are those of ``SDFHx1_ASAP7_75t_L`` driving 8 fF (40 um of wire and one flop input).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Input max (SS)
+     - Input min (FF)
+     - Output max (SS)
+     - Output min (FF)
+   * - top register against the partition mean
+     - +50 ps
+     - 0 ps
+     - +50 ps
+     - 0 ps
+   * - 5% derate on the unshared clock paths
+     - +20 ps
+     - -18 ps
+     - +16 ps
+     - +18 ps
+   * - clock-to-output, or setup and hold, of the top register
+     - +104 ps
+     - +45 ps
+     - +44 ps
+     - +2 ps
+   * - 40 um of wire
+     - +3 ps
+     - 0 ps
+     - +3 ps
+     - 0 ps
+   * - sum
+     - 177 ps
+     - 27 ps
+     - 113 ps
+     - 20 ps
+   * - budget in the partition's SDC and sign-off configuration
+     - 180 ps
+     - 0 ps
+     - 115 ps
+     - -20 ps
+
+The minimum input delay is set to 0 ps rather than 27 ps, which leaves margin for a launching register that lands early. The scan and test ports run straight between top pins and the partition, so they take the top's budget plus 150 ps of buffered wire: 600 ps in ``func`` and 4.6 ns in ``shift``. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and outputs see 8 fF. The partition's timing views are written without drivers, one corner per session.
+
+Floorplan
+---------
+
+The outlines come from the first synthesis with ``LINES`` = 64 and must be derived again at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - cells at synthesis
+     - 28,841 (estimate 24,000)
+     - 33,189 of its own (estimate 13,000)
+   * - standard cell area with scan flops
+     - 4,894 um2
+     - about 5,900 um2
+   * - macros
+     - 5 x 8.36 x 28 um = 1,170 um2
+     - 10 landing macros, four partitions
+   * - core
+     - 80.46 x 134.73 um, (4,894 + 1,170) / 10,840 = 56%
+     - 1.08 um inside the die
+   * - die
+     - 82.62 x 136.89 um
+     - 371 x 207 um (1.79 to 1)
+
+- Partition: the plan's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
+- Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers and a 56 um north band. The north band was widened from the plan's 44 um because global routing of the first top placement overflowed there: the partitions block M1 to M6 over their area, and both lanes cross the north band toward all four steering queues. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Estimate
+     - Macros
+   * - partition
+     - 28,841 each
+     - 24,000
+     - 5 each
+   * - top
+     - 33,189 of its own
+     - 13,000
+     - 10
+   * - total
+     - about 148,500
+     - 109,000
+     - 30
+
+The estimates of the plan are corrected to these counts. The top's own count is higher than planned because of the per-partition order queues (128 entries each), the three-entry steering queues of 310 bits, the landing FIFOs' stage registers and the registers added for timing, and it stays within the locked planned size of 26,000 times 1.5 that sign-off allows. The partition's count includes 6,985 flops, most of them in the address table.
