@@ -126,7 +126,7 @@ Top
    * - Unit
      - Job
    * - landing FIFOs
-     - one per lane, credit return, five macros each (318 of 320 bits used, 64 entries), bypassed when empty
+     - one per lane, credit return, five macros each (318 of 320 bits used, 64 entries); the head is the macro read data, read again while it waits, and each entry's partition number is kept in flops beside the macros
    * - order and steering
      - per-partition order over both lanes and both read ports, a three-entry steering queue per partition that both lanes can write in one cycle
    * - read steering
@@ -138,7 +138,7 @@ Top
    * - clock and reset
      - divider with test bypass, reset retiming for both domains
 
-Every top port is registered next to its pin, so port budgets never reach into a partition. Partition inputs come straight from top registers and partition outputs go straight into top registers. A cycle model with uniformly random addresses and both lanes at full rate gave 1.75 lines per cycle with one steering register per partition, 1.96 with two entries and 2.00 with three, so the queue has three.
+Every top port is registered next to its pin, so port budgets never reach into a partition. A popped line crosses the die in a line register, and the lanes count the free entries of each steering queue (three credits per queue, returned through a register near the lanes), so that no decision waits in the same cycle on a signal from the far end of the die. The read steering keeps its own copy of the count of lines handed to each partition, built from those credit returns. Partition inputs come straight from top registers and partition outputs go straight into top registers. A cycle model with uniformly random addresses and both lanes at full rate gave 1.75 lines per cycle with one steering register per partition, 1.96 with two entries and 2.00 with three, so the queue has three.
 
 Verdict latency
 ~~~~~~~~~~~~~~~

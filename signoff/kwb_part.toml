@@ -21,7 +21,7 @@ sdc = ["flow/kwb_part/shift.sdc"]
 # Every port faces a top register within 40 um; the derivation is in the
 # specification, section Partition budgets.
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]

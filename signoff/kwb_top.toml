@@ -1,12 +1,23 @@
 include = "signoff/kwb_top.limits.toml"
 design = "designs/kwb_top.json"
 
+[vars]
+part_views = "build/flow/views/kwb_part"
+part_results = "build/flow/results/asap7/kwb_part/base"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
+
+# HARDENED PARTITION
+[[macro]]
+name = "kwb_part"
+lef = "$part_views/kwb_part.lef"
+gds = "$part_results/6_final.gds"
+lib = { slow = "$part_views/kwb_part_slow.lib", fast = "$part_views/kwb_part_fast.lib" }
 
 # MODES
 [[mode]]
