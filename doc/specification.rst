@@ -87,7 +87,7 @@ Partition
      - four data macros (64 bits of a line each) and one macro for the byte mask, the address and flags
      - 5 macros
 
-``LINES`` is 64 because the data store has 64 line slots in macros of 64 words. A larger value would need deeper macros than the hand-off sheet fixes, and a smaller one would leave slots unused.
+``LINES`` is 64 because the data store has 64 line slots in macros of 64 words. A larger value would need deeper macros than the requirements fix, and a smaller one would leave slots unused.
 
 Pipeline
 ~~~~~~~~
@@ -306,8 +306,8 @@ The outlines come from the first synthesis with ``LINES`` = 64 and must be deriv
      - 82.62 x 136.89 um
      - 371 x 207 um (1.79 to 1)
 
-- Partition: the plan's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
-- Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers and a 56 um north band. The north band was widened from the plan's 44 um because global routing of the first top placement overflowed there: the partitions block M1 to M6 over their area, and both lanes cross the north band toward all four steering queues. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
+- Partition: the first estimate's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
+- Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers and a 56 um north band. The north band was widened from the first estimate of 44 um because global routing of the first top placement overflowed there: the partitions block M1 to M6 over their area, and both lanes cross the north band toward all four steering queues. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
 
 Sizes
 -----
@@ -332,4 +332,4 @@ Sizes
      - 109,000
      - 30
 
-The estimates of the plan are corrected to these counts. The top's own count is higher than planned because of the per-partition order queues (128 entries each), the three-entry steering queues of 310 bits, the landing FIFOs' stage registers and the registers added for timing, and it stays within the locked planned size of 26,000 times 1.5 that sign-off allows. The partition's count includes 6,985 flops, most of them in the address table.
+The first estimates are corrected to these counts. The top's own count is higher than planned because of the per-partition order queues (128 entries each), the three-entry steering queues of 310 bits, the landing FIFOs' partition flops and line registers, and the registers added for timing, and it stays within the locked planned size of 26,000 times 1.5 that sign-off allows. The partition's count includes 6,985 flops, most of them in the address table.

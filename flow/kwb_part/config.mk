@@ -10,7 +10,7 @@ export KWB_SDC = $(SDC_FILE)
 export KWB_IN_FLOW = 1
 
 # FLOORPLAN
-# Outline and utilization are derived in the floorplan note.
+# Outline and utilization are derived in the Kapuas-WB floorplan note.
 export DIE_AREA = 0 0 82.62 136.89
 export CORE_AREA = 1.08 1.08 81.54 135.81
 export KWB_DATA_MACROS = *u_data*

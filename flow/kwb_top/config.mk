@@ -23,7 +23,7 @@ export KWB_SDC = $(SDC_FILE)
 export KWB_IN_FLOW = 1
 
 # FLOORPLAN
-# Outline derived in the floorplan note.
+# Outline derived in the Kapuas-WB floorplan note.
 export DIE_AREA = 0 0 371 207
 export CORE_AREA = 1.08 1.08 369.92 205.92
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,108 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup at SS in the ``func`` mode with placement parasitics and ideal clocks, read by ``flow/scripts/report_timing.tcl``. Hold, routing and DRC columns stay empty until a clock tree and routing exist. The record of these runs, with their paths and causes, is the placement record (``runs/placement.rst``). Pictures: ``runs/kwb_part_place.png`` (partition run 4) and ``runs/kwb_top_place.png`` (top run 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - GR overflow
+     - DRC
+     - Cell area
+   * - part 1
+     - partition
+     - first
+     - detailed placement
+     - -37 ps
+     - -123 ns (flow SDC)
+     - not run
+     - not run
+     - not run
+     - 4,967 um2 at synthesis
+   * - part 2
+     - partition
+     - second
+     - detailed placement
+     - -40 ps
+     - -5.3 ns
+     - not run
+     - 0
+     - not run
+     - 4,385 um2 at synthesis
+   * - part 3
+     - partition
+     - second
+     - global route
+     - -30 ps
+     - -0.27 ns
+     - not run
+     - 0
+     - not run
+     - 4,894 um2 with scan
+   * - part 4
+     - partition
+     - second
+     - detailed placement
+     - -4.8 ps
+     - -0.04 ns
+     - not run
+     - 0 (run 3)
+     - not run
+     - 57.2% utilization placed
+   * - top 1
+     - top
+     - first
+     - detailed placement
+     - -422 ps
+     - -748 ns
+     - not run
+     - not run
+     - not run
+     - 33,790 cells
+   * - top 2
+     - top
+     - second
+     - detailed placement
+     - -235 ps
+     - -63 ns
+     - not run
+     - not run
+     - not run
+     - 33,920 cells
+   * - top 3
+     - top
+     - third
+     - global route
+     - -197 ps
+     - -5.4 ns
+     - not run
+     - 65,687
+     - not run
+     - 31,436 cells
+   * - top 4
+     - top
+     - fourth (a732afd)
+     - global route
+     - -30 ps
+     - -0.03 ns
+     - not run
+     - 16,504
+     - not run
+     - 33,175 cells
+   * - top 5
+     - top
+     - fourth (a732afd)
+     - detailed placement
+     - +12.6 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,189 cells, 71% utilization placed

@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Placed top level: four partitions in a row, landing macros in the north band](runs/kwb_top_place.png)
 
-**Status: not signed off.** The RTL, its testbench and the ordering models are complete, and both levels are placed on their designed floorplans. Clock trees, routing, GDS and the full sign-off run have not been made yet.
+**Status: not signed off.** The RTL, its testbench and the ordering models are complete, and both levels are placed on their designed floorplans within the placement goal. The top does not route yet (16,504 global-route overflows in top run 4). Clock trees, routing, GDS and the full sign-off run have not been made yet.
 
 ## Targets and results
 
@@ -20,9 +20,9 @@ Figures are from the runs named in the last column; `runs/runs.rst` lists every 
 | Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only mutants` |
 | Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 24 of 30, passed | listed in `signoff/pending` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
-| Partition placed WNS at SS (ideal clocks) | -47 ps or better | -4.8 ps | `runs/kwb_part_place.rst`, run 4 |
-| Top placed WNS at SS (ideal clocks) | -47 ps or better | +12.6 ps | `runs/kwb_top_place.rst`, run 5 |
-| Partition starting utilization | 56% | 56% (57.2% placed) | `runs/kwb_part_place.rst`, run 4 |
+| Partition placed WNS at SS (ideal clocks) | -47 ps or better | -4.8 ps | `runs/placement.rst`, partition run 4 |
+| Top placed WNS at SS (ideal clocks) | -47 ps or better | +12.6 ps | `runs/placement.rst`, top run 5 |
+| Partition starting utilization | 56% | 56% (57.2% placed) | `runs/placement.rst`, partition run 4 |
 | SLVT share of cells | at most 28% | 13.2% partition, 5.6% top (placed) | `make check-vt` on placed databases |
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 28,841 and 33,189 | ORFS synthesis reports, `runs/runs.rst` |
 | Setup and hold at SS and FF, skew, insertion delay, IR drop, DRC, LVS | as in `signoff/*.limits.toml` | not measured yet | needs the routed layout |
