@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the hand-off sheet and the plan. A second review of the plan later added the cases R2-1 to R2-4. Every row below holds for the plan as it now stands, and names the test or run that covers it. Runs of the testbench are named by their plusargs (``test=hazard`` and so on), and the Murphi models are described in the Kapuas-WB ordering models.
+The plan was reviewed before design work by reviewers who had only the hand-off sheet and the plan. A second review of the plan later added the cases R2-1 to R2-4, and the rows from F-1 on are faults found in the design by its own checks. Every row below holds for the plan as it now stands, and names the test or run that covers it. Runs of the testbench are named by their plusargs (``test=hazard`` and so on), and the Murphi models are described in the Kapuas-WB ordering models.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
      - moderate
      - The divider is a clock gate, so the register clock has the same cells in both modes, and the ``shift`` mode holds ``test_mode`` high and leaves ``scan_en`` free, so capture paths are timed at 10 ns for setup and hold at both corners.
      - ``shift`` mode of sign-off timing
+   * - F-1
+     - In the synthesized netlist, ``axi_bresp`` and ``axi_rresp`` are unknown for five cycles after reset has taken effect, because their registers are reset only on ``clk_reg`` edges and ``clk_reg`` is stopped during ``rst_n``. The RTL simulation hides it.
+     - moderate
+     - Open. The responses must be gated like ready and valid, or reset from the core domain.
+     - own four-state check on netlists (``make check-xprop-netlist``)
+   * - F-2
+     - The scan stitch left the RTL's tie-off buffer on each ``scan_out`` net, so the written netlist gave the port two drivers.
+     - serious
+     - The stitch script removes the old driver and net.
+     - own scan shift check (``make check-scan``)
+   * - F-3
+     - A scan chain of the top ended 360 um from its ``scan_out`` pin and missed its output budget by 30 ps.
+     - moderate
+     - Each chain ends at the end of its walk nearer its scan output.
+     - placed timing, top run 5
+   * - F-4
+     - ORFS wrote the SDC between stages without ``set_timing_derate``, so repair ran without OCV.
+     - serious
+     - The derates are set again at every stage.
+     - placed timing, partition run 4
+   * - F-5
+     - Global routing of the top overflowed in the north band and over the partitions, whose views block M1 to M6.
+     - serious
+     - Open. The north band is 56 um (16,504 overflows left); keeping partition signals below M6 is the next step.
+     - top global route, runs 3 and 4

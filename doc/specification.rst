@@ -194,6 +194,11 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
 - On the zero-logic hops into a partition (steering queue and read return), the top's launching registers sit late in the window and the partition's capturing registers early, so hold closes with few buffers.
 - Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early.
 
+Timing exceptions
+-----------------
+
+There is one exception beside the case analysis of the modes. The AXI4-Lite ready and valid outputs are gated by ``u_reset.register_edges_q[1]``, a ``clk_core`` register that holds the register block in reset after ``rst_n``. It rises only in a ``clk`` cycle that ends with a ``clk_reg`` edge, and it falls only while ``rst_n`` holds ``clk_reg`` low, so the outputs always have a whole ``clk_reg`` period after it changes. The ``func`` SDC gives these paths two ``clk_core`` cycles for setup (``set_multicycle_path -setup 2 -start``, hold at its default edge). An assertion in ``kwb_reset_control`` (``ready_rises_at_register_edge``) checks the premise in every bench run.
+
 Port budgets
 ------------
 

@@ -118,11 +118,11 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; both lanes write one address in one cycle; in each partition, the lanes paired into it for three passes of 66 pairs (398 lines) to three addresses of one bank, with a single lane 0 line between passes, which moves every later pair by one place in the partition's order of acceptance; in each partition twice, lines of both lanes and reads to three addresses of one bank queue in the top behind a full read table and are then released; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
      - DR-1, DR-2, DR-9, lines of both lanes in one cycle, long runs of paired lines into one partition
    * - ``+test=hazard``
-     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; in each partition while stalled, a line and then a read to its address at offsets 0 to 12 cycles; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; in each partition: three pending lines to one address before two reads on both ports in one cycle, full and partial; twice, 56 held lines to four addresses with a read after every fourth line; three lines to one address held behind a read, the last two placed after lines to another address have drained
-     - DR-3, DR-4, same-cycle line and read, youngest line named from many slots, reads of both ports in one cycle
+     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; in each partition while stalled, a line and then a read to its address at offsets 0 to 12 cycles; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; in each partition: three pending lines to one address before two reads on both ports in one cycle, full and partial; twice, 56 held lines to four addresses with a read after every fourth line; three lines to one address held behind a read, the last two placed after lines to another address have drained; all partitions filled with 64 lines to 64 addresses while drain credits are held, and in four rounds a read to every line while it is the youngest to its address; four or more fills of all partitions in which each bank holds one line behind an older read, after at least two lines of its bank that drain (the last of them partial), with the waiting lines over every position from the third and the banks rotated over the order of the reads
+     - DR-3, DR-4, same-cycle line and read, youngest line named from every slot, write-after-read held from every slot but 0 and 1 and every read table entry
    * - ``+test=partial``
-     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back; in each partition, a full partition of 63 full lines and one partial line, each behind an older read to its address, left idle for 16 cycles after the merge
-     - fetch and merge, fetch returns against ingress, merged and held data in a full partition
+     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back; in each partition, a full partition of 63 full lines and one partial line, each behind an older read to its address, left idle for 16 cycles after the merge, then read; in every bank of each partition, a partial line and a full line behind an older read to its address, twelve cycles from the next bank's pair, so that the full line becomes the head alone
+     - fetch and merge, fetch returns against ingress, merged and held data in a full partition, a waiting line that becomes the head
    * - ``+test=backpressure``
      - every drain credit and read return withheld until landing FIFOs, read queues and two read tables are full, status registers read at quiescence, then released; then each partition in turn without credits or returns while traffic runs
      - full FIFOs, queues and tables, credit accounting
@@ -130,11 +130,11 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - every register at reset, unmapped reads and writes (``SLVERR``), writes to read-only registers, ``CONTROL`` under each ``wstrb``, ``drain_enable`` stopping and restarting each partition with ``PART_STATUS`` and ``LANE_STATUS`` read while held, counters after traffic with hits, ``ERROR`` set by each cause and cleared by RW1C under ``wstrb``, and register accesses with ``test_mode`` = 1
      - registers, DR-14
    * - ``+test=errors``
-     - in each partition: both read ports present one tag in a cycle and a younger line waits for the second return, and a reused tag whose younger read takes a read table entry freed after the older read was placed, where the first return must release only the older read's line; a tag reused while pending in another partition; in each partition fourteen reads sharing two tags that fill the read table behind two filler reads with two lines waiting on each, every read followed by a line to its address, returned one tag at a time so that each return must release exactly the oldest read's line; every one of the 64 tags reused while pending, with ``ERROR`` read and cleared each time; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return to the slot of a partial line that waits for an older read; flags and counts read back
+     - in each partition: both read ports present one tag in a cycle and a younger line waits for the second return, and a reused tag whose younger read takes a read table entry freed after the older read was placed, where the first return must release only the older read's line; a tag reused while pending in another partition; in each partition fourteen reads sharing two tags that fill the read table behind two filler reads with two lines waiting on each, every read followed by a line to its address, returned one tag at a time so that each return must release exactly the oldest read's line; in each partition two passes of sixteen reads that fill the read table, every other one returned and its entry taken by a read with the tag of the next older pending read, with a line behind each, where the first return of each tag must release only the older read's line; every one of the 64 tags reused while pending, with ``ERROR`` read and cleared each time; stale read returns; fetch returns to all 64 slots of a partition that holds only full lines; a second fetch return to the slot of a partial line that waits for an older read; flags and counts read back
      - DR-10, DR-8, stale returns
    * - ``+test=reset_core``
-     - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port from the seventh cycle of the reset up to E3; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6
-     - DR-7, DR-8
+     - ``rst_n`` alone for 8 cycles in mid-traffic, twice: once with an AXI read held at ``rvalid``, once with a write held at ``bvalid``; random inputs on every port from the seventh cycle of the reset up to E3; a line and a read in the cycle after their first credit and an AXI read in the cycle after E0; a stale fetch return and a stale read return at E0 + 5 and E0 + 6; ``rst_n`` while two lines wait in every bank of every partition, then a line to every bank
+     - DR-7, DR-8, bank queues cleared by ``rst_n``
    * - ``+test=reset_axi``
      - ``axi_aresetn`` alone for four register clock cycles in mid-traffic with a response held, aligned to the register clock and one cycle off it; an AXI read in the first cycle after the register block leaves reset; ``CONTROL`` and ``ERROR`` back at reset values and counters kept
      - register reset alone
@@ -145,7 +145,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 5 seconds together on the RTL, about 33,000 cycles.
+The twelfth run is free. On this machine all eleven runs take about 6 seconds together on the RTL, about 40,000 cycles.
 
 What is not covered
 -------------------
@@ -154,3 +154,4 @@ What is not covered
 - A read return on a partition other than its read's is not sent.
 - Counters are not run to their wrap.
 - Scan shift is not exercised here, and ``test_mode`` is raised only while the block is quiet.
+- A line that waits for an older read behind two or more lines of its bank never holds slot 0 or 1, because an empty partition gives those slots to the first two lines that it takes.
