@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
    * - F-2
      - The scan stitch left the RTL's tie-off buffer on each ``scan_out`` net, so the written netlist gave the port two drivers.
      - serious
-     - The stitch script removes the old driver and net.
+     - The stitch script removes the tie and any buffer after it, with their nets.
      - own scan shift check (``make check-scan``)
    * - F-3
      - A scan chain of the top ended 360 um from its ``scan_out`` pin and missed its output budget by 30 ps.

@@ -80,22 +80,25 @@ foreach chain $chains stripe $stripes {
     puts $record $name
   }
 
-  # The RTL ties scan_out low. The tie is taken off and the last flop drives
-  # the port through a buffer placed on top of it.
+  # The RTL ties scan_out low, and synthesis may put a buffer after the tie.
+  # Both are taken off, so that the port keeps one driver, and the last flop
+  # drives the port through a buffer placed on top of it.
   set old_net [$out_port getNet]
   $out_port disconnect
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[string match TIE* [[$driver getMaster] getName]] &&
-          [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbInst_destroy $driver
-      }
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    set input_net "NULL"
+    if {[string match BUF* $master]} {
+      set input_net [[$driver findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      break
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
   }
+
   set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
   $out_port connect $out_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_chain_end_$chain"]
