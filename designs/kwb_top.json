@@ -72,7 +72,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/kwb_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "kwb_part"
   ],
   "platform": "asap7",
   "flow": {
