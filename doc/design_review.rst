@@ -132,3 +132,8 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
      - serious
      - Open. The north band is 56 um (16,504 overflows left); keeping partition signals below M6 is the next step.
      - top global route, runs 3 and 4
+   * - F-6
+     - A read can take 7 to 9 cycles to its verdict with no older request to its partition waiting in the block: when it takes the last free read table entry, when it follows another read by two cycles, and when a fetch return arrives on its partition's return port one cycle after it.
+     - moderate
+     - Open. Either the RTL meets 8 cycles in these cases, or the interface counts them as contention. The bench's workload figure (6 cycles) does not include them, and its hazard and partial runs avoid them.
+     - bench drafts of ``test=hazard`` and ``test=partial``

@@ -145,7 +145,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 6 seconds together on the RTL, about 40,000 cycles.
+The twelfth run is free. On this machine all eleven runs take about 5 seconds together on the RTL, about 38,000 cycles.
 
 What is not covered
 -------------------
@@ -155,3 +155,4 @@ What is not covered
 - Counters are not run to their wrap.
 - Scan shift is not exercised here, and ``test_mode`` is raised only while the block is quiet.
 - A line that waits for an older read behind two or more lines of its bank never holds slot 0 or 1, because an empty partition gives those slots to the first two lines that it takes.
+- A read that is free of contention and takes the last free entry of a read table is not sent, so the latency of such a read is not checked.

@@ -1690,6 +1690,190 @@ module kwb_tb;
       model.check("scenario", was_returned(read) && return_cycle(read) > drain_cycle(youngest),
                   "youngest after freed slots: read returned before the youngest line drained");
     end
+
+    // Every partition filled with 64 lines to 64 addresses while drain
+    // credits are held, then reads to a quarter of them. Over four rounds
+    // every line of the fill is looked up while it is the youngest line to
+    // its address, so verdicts name every position of the fill.
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] lookup_addr [4][64];
+      kwb_read_item probes [$];
+      int hits = 0;
+      wait_idle(600, "full lookup");
+      set_all_credits(CREDIT_HOLD);
+      for (int p = 0; p < PART_SLOTS; p++)
+        for (int part = 0; part < 4; part++) begin
+          lookup_addr[part][p] = random_addr(part);
+          void'(push_line(part % 2, lookup_addr[part][p], rng.chance(20) ? random_be() : 32'hFFFF_FFFF));
+        end
+      while (!queues_empty() || model.lane_open[0].size() > 0 || model.lane_open[1].size() > 0)
+        cycles(1);
+      cycles(10);
+      for (int p = round; p < PART_SLOTS; p += 4)
+        for (int part = 0; part < 4; part++)
+          probes.push_back(push_read(part % 2, lookup_addr[part][p]));
+      foreach (probes[i]) begin
+        wait_verdict(probes[i], 200, "full lookup");
+        hits += was_hit(probes[i]);
+      end
+      model.check("scenario", hits == probes.size(),
+                  $sformatf("full lookup round %0d: %0d of %0d reads to held lines hit", round, hits, probes.size()));
+      set_all_credits(CREDIT_DEMAND);
+    end
+    wait_idle(600, "full lookup");
+
+    // Full partitions in which each bank holds one line behind an older read
+    // to its address, placed after two or more lines of its bank that drain
+    // freely. Those lines drain, so the waiting line heads its bank with only
+    // the read's return outstanding, and its read-table entries come from the
+    // slot's own stored state. The line just ahead of it is partial, so that
+    // its fetch keeps the two pops of the bank apart. The lines of partition
+    // N use lane N mod 2 alone to keep their order.
+    //
+    // Four fills put the waiting lines at every position from the third on,
+    // and up to two more fills retry the slots that the drains did not show.
+    // Positions are taken for slots when choosing, as an empty partition
+    // hands them out in this design; the summary counts the slots seen.
+    // Banks rotate over the order of the reads. Release is on demand, so
+    // that no spare drain credit is left for the next fill.
+    begin
+      bit covered [4][64];
+      int slots_covered [4];
+      for (int part = 0; part < 4; part++) begin
+        slots_covered[part] = 0;
+        for (int slot = 0; slot < PART_SLOTS; slot++)
+          covered[part][slot] = 1'b0;
+      end
+      for (int fill = 0; fill < 6; fill++) begin
+        int bank_of [4][64];
+        bit waiting [4][64];
+        bit ahead [4][64];
+        bit partial [4][64];
+        logic [23:0] target [4][16];
+        kwb_read_item reads [4][16];
+        kwb_line_item lines [4][64];
+        longint start;
+        bit ahead_drained;
+        bit held = 1'b1;
+        int fewest = PART_SLOTS;
+        wait_idle(600, "held behind reads");
+
+        // Bank plan
+        for (int part = 0; part < 4; part++) begin
+          int shift = (4 * fill + 5 * part) % 16;
+          int count [16];
+          int last [16];
+          bit tested [16];
+          int tests = 0;
+          foreach (count[b]) begin
+            count[b] = 0;
+            last[b] = -1;
+            tested[b] = 1'b0;
+            target[part][b] = random_addr(part, b);
+          end
+          for (int p = 0; p < PART_SLOTS; p++) begin
+            int bank = -1;
+            bit wanted = fill < 4 ? p % 4 == fill : !covered[part][p];
+            if (wanted && tests < 16)
+              for (int i = 0; i < 16 && bank < 0; i++)
+                if (!tested[(shift + i) % 16] && count[(shift + i) % 16] >= 2)
+                  bank = (shift + i) % 16;
+            waiting[part][p] = bank >= 0;
+            partial[part][p] = rng.chance(25);
+            if (bank >= 0) begin
+              tested[bank] = 1'b1;
+              tests++;
+              partial[part][last[bank]] = 1'b1;
+            end else begin
+              for (int i = 0; i < 16; i++) begin
+                int b = (shift + i) % 16;
+                if (!tested[b] && count[b] < 2 && (bank < 0 || count[b] > count[bank]))
+                  bank = b;
+              end
+              if (bank < 0)
+                bank = (shift + p) % 16;
+            end
+            ahead[part][p] = !tested[bank];
+            bank_of[part][p] = bank;
+            last[bank] = p;
+            count[bank]++;
+          end
+        end
+
+        // Sixteen reads per partition at planned cycles, so that they take
+        // the table entries in order. The last two of a partition share a
+        // cycle, which leaves a lone read into the last free entry out.
+        set_all_credits(CREDIT_HOLD);
+        start = now + 3;
+        for (int i = 0; i < 16; i++)
+          for (int part = 0; part < 4; part++) begin
+            if (i < 14)
+              reads[part][i] = push_read(part % 2, target[part][(4 * fill + 5 * part + i) % 16],
+                                         start + 2 * i + part / 2, 1);
+            else
+              reads[part][i] = push_read(i % 2, target[part][(4 * fill + 5 * part + i) % 16],
+                                         start + 28 + 2 * part, 1);
+            reads[part][i].manual_return = 1'b1;
+          end
+        for (int part = 0; part < 4; part++)
+          wait_verdict(reads[part][15], 200, "held behind reads");
+        for (int p = 0; p < PART_SLOTS; p++)
+          for (int part = 0; part < 4; part++) begin
+            logic [23:0] addr = target[part][bank_of[part][p]];
+            if (!waiting[part][p])
+              while (addr == target[part][bank_of[part][p]])
+                addr = random_addr(part, bank_of[part][p]);
+            lines[part][p] = push_line(part % 2, addr, partial[part][p] ? random_be() & 32'hFFFF_FFFE : 32'hFFFF_FFFF);
+          end
+        while (!queues_empty() || model.lane_open[0].size() > 0 || model.lane_open[1].size() > 0)
+          cycles(1);
+        cycles(10);
+        for (int part = 0; part < 4; part++)
+          model.check("scenario", model.parts[part].lines.size() == PART_SLOTS,
+                      $sformatf("held behind reads, fill %0d: partition %0d holds %0d lines", fill, part,
+                                model.parts[part].lines.size()));
+
+        // Lines ahead drain, waiting lines stay
+        set_all_credits(CREDIT_DEMAND);
+        start = now;
+        do begin
+          cycles(1);
+          ahead_drained = 1'b1;
+          for (int part = 0; part < 4; part++)
+            for (int p = 0; p < PART_SLOTS; p++)
+              if (ahead[part][p] && !was_drained(lines[part][p]))
+                ahead_drained = 1'b0;
+        end while (!ahead_drained && now < start + 400);
+        cycles(DRAIN_WINDOW + 8);
+        for (int part = 0; part < 4; part++)
+          for (int p = 0; p < PART_SLOTS; p++)
+            if (waiting[part][p] && was_drained(lines[part][p]))
+              held = 1'b0;
+        model.check("scenario", ahead_drained && held,
+                    $sformatf("held behind reads, fill %0d: lines ahead not drained or a waiting line drained", fill));
+
+        // Returns in table order
+        for (int i = 0; i < 16; i++)
+          for (int part = 0; part < 4; part++)
+            push_return(part, 1'b0, reads[part][i].tag, now + 2 + 2 * i);
+        wait_idle(800, "held behind reads");
+
+        for (int part = 0; part < 4; part++) begin
+          for (int p = 0; p < PART_SLOTS; p++)
+            if (waiting[part][p] && was_drained(lines[part][p]))
+              covered[part][lines[part][p].line.slot] = 1'b1;
+          slots_covered[part] = 0;
+          for (int slot = 0; slot < PART_SLOTS; slot++)
+            slots_covered[part] += covered[part][slot];
+          if (slots_covered[part] < fewest)
+            fewest = slots_covered[part];
+        end
+        if (fill >= 3 && fewest >= PART_SLOTS - 2)
+          break;
+      end
+      $display("SUMMARY slots held by a line behind an older read: %0d, %0d, %0d, %0d of 64 in partitions 0 to 3",
+               slots_covered[0], slots_covered[1], slots_covered[2], slots_covered[3]);
+    end
   endtask
 
   // Partial lines, fetches and merges
@@ -1770,11 +1954,62 @@ module kwb_tb;
       model.check("scenario", model.parts[part].lines.size() == PART_SLOTS && was_fetch_returned(line) &&
                   !was_drained(line), $sformatf("full partition: %0d lines held, partial line not merged and waiting",
                   model.parts[part].lines.size()));
+      begin
+        kwb_read_item crowd_probe = push_read(0, crowd);
+        kwb_read_item probe = push_read(1, target);
+        wait_verdict(probe, 60, "full partition");
+        model.check("scenario", was_hit(crowd_probe) && was_hit(probe),
+                    "full partition: a read to a held line did not hit");
+      end
       push_return(part, 1'b0, read.tag, now + 2);
       wait_drained(line, 100, "full partition");
       push_return(part, 1'b0, crowd_read.tag, now + 2);
       wait_idle(300, "full partition");
     end
+
+    // In every bank in turn, a partial line and then a full line behind an
+    // older read to the full line's address. The pairs come twelve cycles
+    // apart, so each partial line merges and drains alone, and the full line
+    // that becomes the head must then wait for the read's return.
+    fetch_delay_min = 2;
+    fetch_delay_max = 2;
+    for (int part = 0; part < 4; part++) begin
+      kwb_read_item reads [16];
+      kwb_line_item heads [16];
+      kwb_line_item seconds [16];
+      logic [23:0] target [16];
+      longint start;
+      bit heads_drained = 1'b1;
+      bit seconds_held = 1'b1;
+      wait_idle(300, "bank pairs");
+      for (int i = 0; i < 16; i++) begin
+        target[i] = random_addr(part, (4 * part + i) % 16);
+        reads[i] = push_read(i % 2, target[i]);
+        reads[i].manual_return = 1'b1;
+      end
+      wait_verdict(reads[15], 100, "bank pairs");
+      start = now + 3;
+      for (int i = 0; i < 16; i++) begin
+        logic [23:0] other = target[i];
+        while (other == target[i])
+          other = random_addr(part, (4 * part + i) % 16);
+        heads[i] = push_line(0, other, 32'hFFFF_0FF0, start + 12 * i, 1);
+        seconds[i] = push_line(1, target[i], 32'hFFFF_FFFF, start + 12 * i, 1);
+      end
+      wait_drained(heads[15], 300, "bank pairs");
+      cycles(DRAIN_WINDOW);
+      foreach (heads[i]) begin
+        heads_drained &= was_drained(heads[i]);
+        seconds_held &= !was_drained(seconds[i]);
+      end
+      model.check("scenario", heads_drained && seconds_held,
+                  $sformatf("bank pairs in partition %0d: a partial head did not drain or the full line did not wait", part));
+      for (int i = 0; i < 16; i++)
+        push_return(part, 1'b0, reads[i].tag, now + 2 + i);
+      wait_idle(300, "bank pairs");
+    end
+    fetch_delay_min = 1;
+    fetch_delay_max = 12;
   endtask
 
   // Backpressure on every port
@@ -2006,6 +2241,68 @@ module kwb_tb;
       expect_register(REG_ERROR);
       axi_write(REG_ERROR, 32'h7);
     end
+
+    // Tag reuse across the whole age order of the read table, in every
+    // partition. Sixteen reads fill the table, every other one returns, and
+    // each freed entry is taken by a read with the tag of the next older
+    // read still pending. Pass 0 reuses the tags of the second, fourth and
+    // later reads, pass 1 those of the third, fifth and later, so every read
+    // but the first meets a younger read with its tag placed after it in the
+    // table. Each first return must retire the older read alone. Lines
+    // behind older and younger reads go to separate banks, so that a waiting
+    // line never holds back one that may drain.
+    for (int part = 0; part < 4; part++)
+      for (int pass = 0; pass < 2; pass++) begin
+        kwb_read_item table_reads [16];
+        kwb_read_item reused [$];
+        kwb_line_item older_lines [$];
+        kwb_line_item younger_lines [$];
+        int kept [$];
+        bit older_drained = 1'b1;
+        bit younger_waiting = 1'b1;
+        wait_idle(300, "age order");
+        for (int i = 0; i < 16; i++) begin
+          table_reads[i] = push_read(i % 2, random_addr(part, i / 2), 0, 0, 8 + i);
+          table_reads[i].manual_return = 1'b1;
+        end
+        wait_verdict(table_reads[15], 100, "age order");
+        for (int i = pass; i < 15; i += 2) begin
+          push_return(part, 1'b0, 8 + i, now + 2 + i);
+          kept.push_back(i + 1);
+        end
+        cycles(24);
+        foreach (kept[i]) begin
+          kwb_read_item read = push_read(i % 2, random_addr(part, 8 + i), 0, 0, 8 + kept[i]);
+          read.manual_return = 1'b1;
+          reused.push_back(read);
+        end
+        wait_verdict(reused[reused.size() - 1], 100, "age order");
+        foreach (kept[i]) begin
+          older_lines.push_back(push_line(0, table_reads[kept[i]].addr));
+          younger_lines.push_back(push_line(1, reused[i].addr));
+        end
+        cycles(30);
+        foreach (kept[i])
+          push_return(part, 1'b0, 8 + kept[i], now + 2 + i);
+        cycles(40);
+        foreach (kept[i]) begin
+          older_drained &= was_drained(older_lines[i]);
+          younger_waiting &= !was_drained(younger_lines[i]);
+        end
+        model.check("scenario", older_drained && younger_waiting,
+                    $sformatf("age order pass %0d: a return of a reused tag in partition %0d did not retire exactly the older read",
+                              pass, part));
+        foreach (kept[i])
+          push_return(part, 1'b0, 8 + kept[i], now + 2 + i);
+        if (pass == 1) begin
+          push_return(part, 1'b0, 8, now + 20);
+          push_return(part, 1'b0, 23, now + 21);
+        end
+        wait_idle(300, "age order");
+        wait_quiet(20, 200, "age order");
+        expect_register(REG_ERROR);
+        axi_write(REG_ERROR, 32'h7);
+      end
 
     // A tag reused while pending, in another partition
     begin
@@ -2250,6 +2547,32 @@ module kwb_tb;
       wait_quiet(20, 200, "after rst_n");
       expect_all_registers();
       model.check("scenario", model.stale_fetches == 1 && model.stale_reads == 1, "stale returns after rst_n not counted");
+    end
+
+    // rst_n while every bank of every partition holds lines, then lines to
+    // every bank again, which must find empty queues
+    begin
+      kwb_line_item last [2];
+      longint start = now;
+      set_all_credits(CREDIT_HOLD);
+      for (int round = 0; round < 2; round++)
+        for (int bank = 0; bank < 16; bank++)
+          for (int part = 0; part < 4; part++)
+            last[part % 2] = push_line(part % 2, random_addr(part, bank), rng.chance(25) ? random_be() : 32'hFFFF_FFFF);
+      while (!(was_completed(last[0]) && was_completed(last[1])) && now < start + 200)
+        cycles(1);
+      cycles(8);
+      model.check("scenario", was_completed(last[0]) && was_completed(last[1]) && model.lines_pending() == 128,
+                  $sformatf("banks not all filled before rst_n: %0d lines held", model.lines_pending()));
+      core_reset(8);
+      set_all_credits(CREDIT_DEMAND);
+      wait_credits();
+      for (int bank = 0; bank < 16; bank++)
+        for (int part = 0; part < 4; part++)
+          void'(push_line(part % 2, random_addr(part, bank), rng.chance(25) ? random_be() : 32'hFFFF_FFFF));
+      wait_idle(600, "banks after rst_n");
+      wait_quiet(20, 200, "banks after rst_n");
+      expect_all_registers();
     end
   endtask
 
