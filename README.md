@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Placed top level: four partitions in a row, landing macros in the north band](runs/kwb_top_place.png)
 
-**Status: not signed off.** The RTL, its testbench and the ordering models are complete, and both levels are placed on their designed floorplans within the placement goal. The top does not route yet (16,504 global-route overflows in top run 4). Clock trees, routing, GDS and the full sign-off run have not been made yet.
+**Status: not signed off.** The RTL, its testbench and the ordering models are complete, and both levels are placed on their designed floorplans within the placement goal. The top does not route yet (16,504 global-route overflows in top run 4). Clock trees, routing, GDS and the full sign-off run have not been made yet. Open faults are listed in the design review (F-1, F-5, F-6).
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Figures are from the runs named in the last column; `runs/runs.rst` lists every 
 |---|---|---|---|
 | Ingress, both lanes, random addresses | at least 1.95 lines per cycle | 2.00 | bench `test=workload`, sign-off bench check |
 | One partition in and out | at least 0.95 lines per cycle | 1.00 | bench `test=workload` |
-| Hazard verdict latency without contention | at most 8 cycles | 6 | bench `test=workload` |
+| Hazard verdict latency without contention | at most 8 cycles | 6 in the workload; 7 to 9 in three cases listed as F-6 in the design review | bench `test=workload` |
 | Bench runs on RTL | all pass | 11 of 11 | `signoff run --only design,bench`, both levels |
 | Coverage (lines, branches) | 90% each | 100%, 99.6% | `signoff run signoff/kwb_top.toml --only coverage` |
 | Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only mutants` |
-| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 24 of 30, passed | listed in `signoff/pending` |
+| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_part.toml --only mutants` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
 | Partition placed WNS at SS (ideal clocks) | -47 ps or better | -4.8 ps | `runs/placement.rst`, partition run 4 |
 | Top placed WNS at SS (ideal clocks) | -47 ps or better | +12.6 ps | `runs/placement.rst`, top run 5 |
