@@ -8,7 +8,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ## Targets and results
 
-Figures are from the runs named in the last column; `runs/runs.rst` lists every run.
+Figures are from the runs named in the last column; `runs/runs.rst` lists every run. Bench, coverage and mutant figures come from `signoff` runs on commit 8c9459c (the CI run of that commit passed all 16 steps); placement figures come from partition run 4 and top run 5, whose top RTL is commit a732afd. Open misses stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
