@@ -8,15 +8,16 @@ KWB_CORES ?= 8
 # scan flops, and DFFHQx4 is added because it has no scan twin.
 KWB_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
+KWB_VARIANT ?= base
 KWB_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(KWB_WORK) \
-  NUM_CORES=$(KWB_CORES) DONT_USE_CELLS='$(KWB_DONT_USE)'
+  NUM_CORES=$(KWB_CORES) DONT_USE_CELLS='$(KWB_DONT_USE)' FLOW_VARIANT=$(KWB_VARIANT)
 KWB_ORFS_PART = $(KWB_ORFS) DESIGN_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_part/config.mk
 KWB_ORFS_TOP = $(KWB_ORFS) DESIGN_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_top/config.mk
-KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/base
-KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/base
+KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/$(KWB_VARIANT)
+KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/$(KWB_VARIANT)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-abstract part-clean \
-        top-synth top-floorplan top-place top-clean ci-part-place ci-top-synth \
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-abstract part-clean \
+        top-synth top-floorplan top-place top-cts top-route top-finish top-all top-clean ci-part-place ci-top-synth \
         check-floorplan-case
 
 # ORFS rebuilds a stage when its inputs change, not when config.mk does:
@@ -29,18 +30,31 @@ part-floorplan:
 	$(KWB_ORFS_PART) floorplan
 part-place:
 	$(KWB_ORFS_PART) place
+# Each stage from the clock tree on restarts from the database that the stage
+# before saved, whatever the dates of the files.
 part-cts:
-	$(KWB_ORFS_PART) cts
+	$(KWB_ORFS_PART) do-cts
+part-route:
+	$(KWB_ORFS_PART) do-route
+part-finish:
+	$(KWB_ORFS_PART) do-finish do-gds
+part-floorplan-on:
+	$(KWB_ORFS_PART) do-floorplan do-place do-cts do-route
+# From the RTL to the GDS, as make decides.
+part-all:
+	$(KWB_ORFS_PART) finish
 part-clean:
 	$(KWB_ORFS_PART) clean_all
 
 # Timing views are written one corner a session, from an SDC without drivers.
-KWB_ABSTRACT_SOURCE ?= 3_place
+KWB_ABSTRACT_SOURCE ?= 6_final
+KWB_MACRO_LIB_PATH = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 KWB_VIEWS = $(KWB_WORK)/views/kwb_part
 part-abstract:
 	mkdir -p $(KWB_VIEWS)
-	for corner in slow fast; do \
-	  libs="$$($(KWB_ORFS_PART) -s print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) list=WC_NLDM_LIB_FILES ;; typical) list=TC_NLDM_LIB_FILES ;; fast) list=BC_NLDM_LIB_FILES ;; esac; \
+	  libs="$$($(KWB_ORFS_PART) -s print-$$list | sed -n 's/^[A-Z_]*: //p') $(KWB_MACRO_LIB_PATH)"; \
 	  KWB_LIBS="$$libs" KWB_CORNER=$$corner KWB_RESULTS=$(KWB_PART_RESULTS) \
 	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
@@ -55,6 +69,14 @@ top-floorplan:
 	$(KWB_ORFS_TOP) floorplan
 top-place:
 	$(KWB_ORFS_TOP) place
+top-cts:
+	$(KWB_ORFS_TOP) do-cts
+top-route:
+	$(KWB_ORFS_TOP) do-route
+top-finish:
+	$(KWB_ORFS_TOP) do-finish do-gds
+top-all:
+	$(KWB_ORFS_TOP) finish
 top-clean:
 	$(KWB_ORFS_TOP) clean_all
 

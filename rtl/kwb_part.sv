@@ -20,7 +20,7 @@ module kwb_part #(
   input  logic         rq_valid,
   input  logic [23:2]  rq_addr,
   input  logic [5:0]   rq_tag,
-  output logic         rq_ready,        // a read may be handed over in the next cycle
+  output logic         rq_ready,        // grant for the next cycle, kept open until a read uses it
 
   // VERDICTS
   output logic         vd_valid,

@@ -58,6 +58,7 @@ module kwb_part_read_table (
 
   // ENTRY COMPARES
   logic [15:0] tag_equal;
+  logic [15:0] return_equal;
   logic [15:0] addr_equal;
 
   // RETIREMENT
@@ -103,6 +104,7 @@ module kwb_part_read_table (
     end
 
     assign tag_equal[k] = tag == return1_tag;
+    assign return_equal[k] = tag == return_tag;
     assign addr_equal[k] = addr == search_addr;
   end
 
@@ -134,20 +136,33 @@ module kwb_part_read_table (
   end
 
   // OCCUPANCY AND READY
-  // A read granted now enters R0 two edges later, after a read that the previous grant may still bring.
+  // A read granted now enters R0 two edges later, after a read that the open grant of this cycle
+  // may still bring. The read steering keeps a grant that it leaves unused open for the next
+  // cycle, so grant_open here must follow the same rule as its copy there.
+  // A return on the input now retires its read at the next edge, so its entry is counted as
+  // free already. Entries that match the return in the register are left out, because a
+  // repeated return would find them gone.
   logic [4:0] pending_next;
+  logic       grant_open;
+  logic       grant_open_q;
+  logic       retire_next;
 
   always_comb
     pending_next = reads_pending + 5'(allocate_any) - 5'(retire != '0);
+
+  assign grant_open = rq_ready | (grant_open_q & ~rq_valid);
+  assign retire_next = return_valid && ((valid & ~tag_match & return_equal) != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_pending <= '0;
       rq_ready <= 1'b0;
+      grant_open_q <= 1'b0;
       stale_read <= 1'b0;
     end else begin
       reads_pending <= pending_next;
-      rq_ready <= (6'(pending_next) + 6'(rq_ready)) <= 6'd15;
+      rq_ready <= (6'(pending_next) + 6'(grant_open) - 6'(retire_next)) <= 6'd15;
+      grant_open_q <= grant_open;
       stale_read <= return1_valid && (tag_match == '0);
     end
   end

@@ -78,6 +78,8 @@ module kwb_read_steering (
   logic [ENTRIES-1:0]    entry_match_more_q;
   logic [21:0]           oldest_addr [4];
   logic [5:0]            oldest_tag [4];
+  logic [3:0]            grant_open;
+  logic [3:0]            grant_open_q;
   logic [3:0]            release_read;
   logic [CANDIDATES-1:0] released;
 
@@ -224,9 +226,13 @@ module kwb_read_steering (
     end
   end
 
+  // A grant from the partition that is not used stays open for the next cycle. The read table
+  // keeps the same grant_open and counts an open grant as a read on its way.
+  assign grant_open = rq_ready | (grant_open_q & ~rq_valid_q);
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      release_read[p] = rq_ready[p] & (((oldest[p][0] | oldest[p][1]) & port_match[p] & ~lines_now[p]) | (|(oldest[p][2 +: ENTRIES] & (line_returned[p] ? entry_match_more_q : entry_match_q))));
+      release_read[p] = grant_open[p] & (((oldest[p][0] | oldest[p][1]) & port_match[p] & ~lines_now[p]) | (|(oldest[p][2 +: ENTRIES] & (line_returned[p] ? entry_match_more_q : entry_match_q))));
     end
   end
 
@@ -243,9 +249,11 @@ module kwb_read_steering (
       if (!reset_n) begin
         reads_released_q[p] <= '0;
         rq_valid_q[p] <= 1'b0;
+        grant_open_q[p] <= 1'b0;
       end else begin
         reads_released_q[p] <= reads_released_q[p] + 3'(release_read[p]);
         rq_valid_q[p] <= release_read[p];
+        grant_open_q[p] <= grant_open[p];
       end
     end
 

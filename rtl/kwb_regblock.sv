@@ -156,15 +156,16 @@ module kwb_regblock (
   end
 
   // OUTPUTS
-  // The clock does not run in a core reset, so core_ready forces the handshake outputs low
-  // without a clk_reg edge. It rises only at a clk_reg edge.
+  // The clock does not run in a core reset, so core_ready, which rises only at a clk_reg edge,
+  // forces the outputs low without a clk_reg edge. The response and read data are gated as well,
+  // because a netlist leaves their registers unknown until the first clk_reg edge after the reset.
   assign axi_awready = write_ready_q & active;
   assign axi_wready = write_ready_q & active;
   assign axi_bvalid = bvalid_q & active;
-  assign axi_bresp = bresp_q;
+  assign axi_bresp = bresp_q & {2{active}};
   assign axi_arready = read_ready_q & active;
   assign axi_rvalid = rvalid_q & active;
-  assign axi_rdata = rdata_q;
-  assign axi_rresp = rresp_q;
+  assign axi_rdata = rdata_q & {32{active}};
+  assign axi_rresp = rresp_q & {2{active}};
 
 endmodule

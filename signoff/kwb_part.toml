@@ -1,6 +1,14 @@
 include = "signoff/kwb_part.limits.toml"
 design = "designs/kwb_part.json"
 
+[vars]
+results = "build/flow/results/asap7/kwb_part/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
@@ -42,3 +50,10 @@ input_ns = [0.0, 0.18]
 output_ns = [-0.02, 0.115]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 8.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis swaps every flop for its scan twin on scan_en, and the chains are stitched by placement"

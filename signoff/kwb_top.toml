@@ -4,6 +4,12 @@ design = "designs/kwb_top.json"
 [vars]
 part_views = "build/flow/views/kwb_part"
 part_results = "build/flow/results/asap7/kwb_part/base"
+results = "build/flow/results/asap7/kwb_top/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -17,7 +23,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "kwb_part"
 lef = "$part_views/kwb_part.lef"
 gds = "$part_results/6_final.gds"
-lib = { slow = "$part_views/kwb_part_slow.lib", fast = "$part_views/kwb_part_fast.lib" }
+lib = { slow = "$part_views/kwb_part_slow.lib", typical = "$part_views/kwb_part_typical.lib", fast = "$part_views/kwb_part_fast.lib" }
 
 # MODES
 [[mode]]
@@ -27,3 +33,10 @@ sdc = ["flow/kwb_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/kwb_top/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "synthesis swaps every flop for its scan twin on scan_en, and the chains are stitched by placement"

@@ -15,6 +15,9 @@ export DIE_AREA = 0 0 82.62 136.89
 export CORE_AREA = 1.08 1.08 81.54 135.81
 export KWB_DATA_MACROS = *u_data*
 export KWB_MASK_MACROS = *u_meta*
+# The macros' pins all lie on one edge, so the rows stop 5 um short of it:
+# with 2 um the router found no path to some of the west column's pins.
+export MACRO_ROWS_HALO_X = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -23,3 +26,6 @@ export PLACE_DENSITY = 0.62
 
 # SCAN
 export KWB_SCAN_CHAINS = 0 1 2 3
+
+# ROUTING
+export FASTROUTE_TCL = $(KWB_ROOT)/flow/kwb_part/fastroute.tcl

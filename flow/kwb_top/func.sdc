@@ -91,6 +91,14 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 941 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
+# In the flow scan_en and test_mode are left free so that shift paths get hold
+# repair, but in this mode they only change between tests. They are launched
+# at the clock edge here, so that the flow gives the scan enable tree the
+# whole period rather than the 424 ps of a lane input.
+if {[info exists ::env(KWB_IN_FLOW)]} {
+  set_input_delay {*}$core -max 0 [kwb_must get_ports {scan_en test_mode}]
+}
+
 # EXCEPTIONS
 # The register block's release flop gates the AXI ready and valid outputs from
 # the core domain. It rises only in a clk cycle that ends with a clk_reg edge

@@ -48,3 +48,16 @@ foreach {west_name east_name} $landing {
   lassign [kwb_place_macro $east_name $right $y MY] right top
   set x [expr {$right + $pin_channel}]
 }
+
+# ROUTING OVER THE PARTITIONS
+# The partition's abstract shows its own wires, and its M1 to M5 are full, so
+# the top keeps its signals off those layers over each partition. M6 between
+# the partition's straps and M7 stay open to the top.
+set tech [$db getTech]
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

@@ -46,6 +46,12 @@ export GPL_TIMING_DRIVEN = 1
 # The SDC is read again once the tree is built, so that port budgets count
 # from the mean clock arrival, and only then is timing repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(KWB_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(KWB_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
+# SLVT buffers take about 45 ps off the partition's tree (see the clock record).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60

@@ -1,5 +1,8 @@
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform takes clock wires at 51 ohm/um. The tree is routed on M4 and
+# above, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
 
 # DERATES
 # Every ORFS stage reads back the SDC that the stage before wrote, and

@@ -18,11 +18,17 @@ if {[string match 4_* $source] || [string match 5_* $source] || [string match 6_
   set ::clock_tree_built 1
 }
 read_sdc $::env(KWB_SDC)
-estimate_parasitics -placement
+if {[string match 6_* $source]} {
+  read_spef $::env(KWB_RESULTS)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # The top's tree reaches the partition pin; only the latency inside counts.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name kwb_part_$corner -cell_name kwb_part $views/kwb_part_$corner.lib
+# The abstract keeps the partition's own shapes, bloated by a spacing, so that
+# the top can route over it on M6 between the partition's straps and wires.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/kwb_part.lef
+  write_abstract_lef -bloat_factor 1 $views/kwb_part.lef
 }
