@@ -108,9 +108,9 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
      - The divider is a clock gate, so the register clock has the same cells in both modes, and the ``shift`` mode holds ``test_mode`` high and leaves ``scan_en`` free, so capture paths are timed at 10 ns for setup and hold at both corners.
      - ``shift`` mode of sign-off timing
    * - F-1
-     - In the synthesized netlist, ``axi_bresp`` and ``axi_rresp`` are unknown for five cycles after reset has taken effect, because their registers are reset only on ``clk_reg`` edges and ``clk_reg`` is stopped during ``rst_n``. The RTL simulation hides it.
+     - In the synthesized netlist, ``axi_bresp`` and ``axi_rresp`` were unknown for five cycles after reset had taken effect, because their registers are reset only on ``clk_reg`` edges and ``clk_reg`` is stopped during ``rst_n``. The RTL simulation hid it.
      - moderate
-     - Open. The responses must be gated like ready and valid, or reset from the core domain.
+     - The register block gates ``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` with the same signal as ready and valid, so they are low while it is in reset.
      - own four-state check on netlists (``make check-xprop-netlist``)
    * - F-2
      - The scan stitch left the RTL's tie-off buffer on each ``scan_out`` net, so the written netlist gave the port two drivers.
@@ -133,7 +133,7 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
      - Open. The north band is 56 um (16,504 overflows left); keeping partition signals below M6 is the next step.
      - top global route, runs 3 and 4
    * - F-6
-     - A read can take 7 to 9 cycles to its verdict with no older request to its partition waiting in the block: when it takes the last free read table entry, when it follows another read by two cycles, and when a fetch return arrives on its partition's return port one cycle after it.
+     - A read could take 7 to 9 cycles to its verdict with no older request to its partition waiting in the block: when it took the last free read table entry, and when it followed another read by two cycles. The partition's one-cycle-ahead ``rq_ready`` assumed that every grant was used, and a retiring entry was counted free only after the return had been registered.
      - moderate
-     - Open. Either the RTL meets 8 cycles in these cases, or the interface counts them as contention. The bench's workload figure (6 cycles) does not include them, and its hazard and partial runs avoid them.
-     - bench drafts of ``test=hazard`` and ``test=partial``
+     - An unused grant stays open for the next cycle, and an entry whose return is on the port is counted free one cycle early. Each case now takes 6 cycles, and a read presented in the cycle of the return that frees the last entry takes 7.
+     - ``test=hazard``, ``test=partial`` and ``test=workload`` (every read without contention checked against 8 cycles, reads outside the cases against 6)

@@ -26,7 +26,7 @@ How the bench works
 Every output is sampled and every input is driven at the falling edge of ``clk``. In each cycle the monitors first read the cycle's outputs, then the agents choose the cycle's inputs, so a credit, verdict or drain seen in cycle t can be answered in cycle t + 1 at the earliest, as the interface asks.
 
 - The adapter sends a line or a read only when it holds a credit, counts credits from E8 on, and gives each pending read a tag that no other pending read holds. A run can pair the lanes, so that a line goes out only together with one on the other lane in the same cycle.
-- The controller grants drain credits from E8 on and never holds more than 63 outstanding. Each partition runs in one of three modes: keep-up (63 outstanding), on demand (no more credits than the partition's pending lines and fetches need) or held. It returns a fetch with the DRAM line as it stands, returns a read after its verdict, and after ``hit`` = 1 only once the named slot has drained. Return delays are drawn per run.
+- The controller grants drain credits from E8 on and never holds more than 63 outstanding. Each partition runs in one of three modes: keep-up (63 outstanding), on demand (no more credits than the partition's pending lines and fetches need) or held. It returns a fetch with the DRAM line as it stands, returns a read after its verdict, and after ``hit`` = 1 only once the named slot has drained. Return delays are drawn per run. A run can also plan a single drain credit or a return for an exact cycle.
 - The AXI4-Lite master changes its inputs only in the cycle after a ``reg_phase`` cycle, holds ``valid`` until the handshake, and treats a handshake as taking place at an edge that ``reg_phase`` marks.
 
 The reference model keeps every accepted line and read in acceptance order (earlier cycle first, then lines before reads, lane 0 before lane 1 and ``rc0`` before ``rc1``). Its expected DRAM image is the byte overlay of every accepted line in that order, and the controller's DRAM image is written by the drains that are seen.
@@ -63,8 +63,8 @@ Every check below runs in every cycle or on every transaction of every run, unle
      - a line younger than a pending read to its address drains only after the read's return, and at each read return the controller's DRAM line equals the overlay of every line older than the read
    * - ``drain_progress``
      - a partition whose oldest line in some bank has been ready to drain or fetch for 16 cycles, while it held a drain credit granted as long ago, shows a drain or fetch in every cycle
-   * - ``verdict_latency``
-     - a read without contention gets its verdict exactly 6 cycles after it was presented, which also keeps the 8-cycle bound (see below)
+   * - ``verdict_latency``, ``verdict_nominal``
+     - a read without contention gets its verdict at most 8 cycles after it was presented, and exactly 6 cycles unless it is one of the cases of design review row F-6 (see below). A failure names the case
    * - ``throughput``
      - in the workload run both lanes take at least 1.95 lines per cycle, and each partition takes and drains at least 0.95 lines per cycle
    * - ``dram_image``, ``every_line_drains``, ``every_read_returns``, ``every_read_verdict``, ``every_line_completes``
@@ -92,6 +92,7 @@ Choices the interface leaves open
 The interface does not give every number that a bench needs. We took the following, and a failure under one of them must be read with it in mind.
 
 - A read is taken as free of contention when every older line to its partition left its landing FIFO at least three cycles before the read was presented, the partition holds at most 61 lines and took no fetch return in the eight cycles before, every older read to the partition or on the same read port is out of the block or was itself free of contention in an earlier cycle, and the read table holds fewer than 16 reads. The interface names only older requests to the same partition, so the condition on reads of the same port is ours.
+- Three kinds of read are free of contention by the rule above but were seen to take more than 6 cycles (design review, row F-6). Case a takes the last free entry of its partition's read table, including an entry whose read returns in the same cycle or up to three cycles before. Case b is presented two cycles after another read to its partition. Case c is followed one cycle later by a fetch return on its partition's return port. These reads are held to the 8-cycle bound alone, and ``FIGURE verdict_latency_cycles`` counts them.
 - Inputs are taken as ignored from the cycle after the sixth edge of a ``rst_n`` reset, where the interface has the outputs low, up to E3. The bench presents random inputs on every port in that window in the reset runs.
 - An ``axi_aresetn`` reset is taken to force the AXI4-Lite outputs low by the register clock edge after the first one that samples it low.
 - A ``CONTROL`` write that clears a ``drain_enable`` bit is taken to act within 8 cycles of its write response.
@@ -112,17 +113,17 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - What it does
      - Covers
    * - ``+test=workload``
-     - both lanes at full rate with uniformly random addresses and reads mixed in (1,500 cycles), then both lanes into partitions 0 and 1 and then 2 and 3, one line each per cycle (600 cycles each), then reads alone; controller keeps up. Prints ``FIGURE ingress_lines_per_cycle`` (phase 1 after 200 cycles), ``FIGURE partition_lines_per_cycle`` (least of lines accepted and drained per cycle by one partition in phase 2) and ``FIGURE verdict_latency_cycles`` (longest latency without contention); gives the switching activity for power
+     - both lanes at full rate with uniformly random addresses and reads mixed in (1,500 cycles), then both lanes into partitions 0 and 1 and then 2 and 3, one line each per cycle (600 cycles each), then reads alone, then in each partition one read of each F-6 case; controller keeps up. Prints ``FIGURE ingress_lines_per_cycle`` (phase 1 after 200 cycles), ``FIGURE partition_lines_per_cycle`` (least of lines accepted and drained per cycle by one partition in phase 2) and ``FIGURE verdict_latency_cycles`` (longest latency without contention, F-6 cases included), which every other run that saw such a read prints too; gives the switching activity for power
      - DR-6, throughput and latency
    * - ``+test=ordering``
      - one lane held behind 80 lines to a partition without drain credits accepts W1 to an address of partition 1, the other lane accepts W2 to it a cycle later, on both lanes in turn; both lanes write one address in one cycle; in each partition, the lanes paired into it for three passes of 66 pairs (398 lines) to three addresses of one bank, with a single lane 0 line between passes, which moves every later pair by one place in the partition's order of acceptance; in each partition twice, lines of both lanes and reads to three addresses of one bank queue in the top behind a full read table and are then released; a read follows a line to one address while drain credits are withheld and while four fetch returns stall the partition at six offsets; partition 0's read table full for 300 cycles while the lanes run at full rate into the other partitions
      - DR-1, DR-2, DR-9, lines of both lanes in one cycle, long runs of paired lines into one partition
    * - ``+test=hazard``
-     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; in each partition while stalled, a line and then a read to its address at offsets 0 to 12 cycles; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; in each partition: three pending lines to one address before two reads on both ports in one cycle, full and partial; twice, 56 held lines to four addresses with a read after every fourth line; three lines to one address held behind a read, the last two placed after lines to another address have drained; all partitions filled with 64 lines to 64 addresses while drain credits are held, and in four rounds a read to every line while it is the youngest to its address; four or more fills of all partitions in which each bank holds one line behind an older read, after at least two lines of its bank that drain (the last of them partial), with the waiting lines over every position from the third and the banks rotated over the order of the reads
-     - DR-3, DR-4, same-cycle line and read, youngest line named from every slot, write-after-read held from every slot but 0 and 1 and every read table entry
+     - a line and a read to one address at offsets 0 to 4 cycles, both orders, every lane and read port, with the partition draining and with it stalled; in each partition while stalled, a line and then a read to its address at offsets 0 to 12 cycles; a read return planned 0 to 8 cycles after a younger line to its address, on both lanes; in each partition: three pending lines to one address before two reads on both ports in one cycle, full and partial; twice, 56 held lines to four addresses with a read after every fourth line; three lines to one address held behind a read, the last two placed after lines to another address have drained; all partitions filled with 64 lines to 64 addresses while drain credits are held, and in four rounds a read to every line while it is the youngest to its address; four or more fills of all partitions in which each bank holds one line behind an older read, after at least two lines of its bank that drain (the last of them partial), with the waiting lines over every position from the third and the banks rotated over the order of the reads; in each partition, a read two cycles after a read on every pair of ports, and a lone read into the last free read table entry on both ports and zero to three cycles after a return freed it, then with a second return in its own cycle, one to three cycles after the first; in every partition, 64 lines to one bank that drain on single drain credits while reads to the next line to drain reach the partition every other cycle, so that the bank is picked between two lookups and the second one comes right after the pick; 16 turns in which every partition fills its read table, entry e with a read to bank e + turn, and every bank takes a partial line and then a full line behind the read to its bank, with the fetch returns three cycles apart, so that each waiting line moves up to the head of its bank while no other head is ready
+     - DR-3, DR-4, same-cycle line and read, youngest line named from every slot, write-after-read held from every slot but 0 and 1 and every read table entry, F-6 cases a and b, a lookup right after a drain from every slot, write-after-read held in every bank behind every read table entry as head and as second line
    * - ``+test=partial``
-     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back; in each partition, a full partition of 63 full lines and one partial line, each behind an older read to its address, left idle for 16 cycles after the merge, then read; in every bank of each partition, a partial line and a full line behind an older read to its address, twelve cycles from the next bank's pair, so that the full line becomes the head alone
-     - fetch and merge, fetch returns against ingress, merged and held data in a full partition, a waiting line that becomes the head
+     - partial and full lines on 24 addresses with reads; 30% partial lines at full rate with keep-up credits; a line with no byte enabled; partial, full, partial and empty lines to one address back to back; in each partition, a full partition of 63 full lines and one partial line, each behind an older read to its address, left idle for 16 cycles after the merge, then read; in every bank of each partition, a partial line and a full line behind an older read to its address, twelve cycles from the next bank's pair, so that the full line becomes the head alone; in each partition, a partial line's fetch return planned one cycle after a read to its address or to another on both ports, then two and three cycles after the read
+     - fetch and merge, fetch returns against ingress, merged and held data in a full partition, a waiting line that becomes the head, F-6 case c
    * - ``+test=backpressure``
      - every drain credit and read return withheld until landing FIFOs, read queues and two read tables are full, status registers read at quiescence, then released; then each partition in turn without credits or returns while traffic runs
      - full FIFOs, queues and tables, credit accounting
@@ -145,7 +146,7 @@ Each run starts with both resets held for 10 cycles and waits for the initial cr
      - 20 epochs of 180 cycles with drawn credit modes, held fetch or read returns, return delays, partial share, read rate, address pool and a focus on one bank, with ``ID`` and ``LINES_ACCEPTED`` read under traffic
      - everything above in mixed order
 
-The twelfth run is free. On this machine all eleven runs take about 5 seconds together on the RTL, about 38,000 cycles.
+The twelfth run is free. On this machine all eleven runs take about 6.5 seconds together on the RTL, about 44,800 cycles.
 
 What is not covered
 -------------------
@@ -153,6 +154,5 @@ What is not covered
 - Protocol errors of the adapter (a line or read without a credit) and of the controller (more than 63 drain credits, a return before its verdict) are not sent, because the interface leaves their outcome open.
 - A read return on a partition other than its read's is not sent.
 - Counters are not run to their wrap.
-- Scan shift is not exercised here, and ``test_mode`` is raised only while the block is quiet.
+- Scan shift is not exercised here, and ``test_mode`` is raised only while the block is quiet. The interface gives no behaviour for traffic with every clock gate open, so a gate whose test enable is lost (one register that holds in test mode while the others reload) is not seen.
 - A line that waits for an older read behind two or more lines of its bank never holds slot 0 or 1, because an empty partition gives those slots to the first two lines that it takes.
-- A read that is free of contention and takes the last free entry of a read table is not sent, so the latency of such a read is not checked.

@@ -9,6 +9,7 @@ package kwb_ref_pkg;
   localparam int PART_SLOTS        = 64;
   localparam int READ_TABLE        = 16;
   localparam int VERDICT_NOMINAL   = 6;
+  localparam int VERDICT_LIMIT     = 8;
 
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_CONTROL       = 12'h004;
@@ -139,6 +140,8 @@ package kwb_ref_pkg;
     int            latency_min = 1000;
     int            latency_count;
     int            latency_off_nominal;
+    int            case_count [3];    // last free entry, after a read, before a fetch return
+    int            case_max [3];
 
     int            error_count;
     int            message_limit = 40;
@@ -159,6 +162,10 @@ package kwb_ref_pkg;
       error_flags = 0;
       control = 4'hF;
       error_count = 0;
+      foreach (case_count[i]) begin
+        case_count[i] = 0;
+        case_max[i] = -1;
+      end
     endfunction
 
     // CHECK BOOKKEEPING
@@ -219,6 +226,10 @@ package kwb_ref_pkg;
       read.addr = addr;
       read.tag = tag;
       read.expected_image = image_line(addr);
+      read.last_entry = parts[read.part].reads.size() == READ_TABLE - 1;
+      foreach (parts[read.part].unverdicted[i])
+        if (parts[read.part].unverdicted[i].accept_cycle == cycle - 2)
+          read.after_read = 1'b1;
       read.uncontended = uncontended(read);
       if (tag_pending[tag])
         error_flags[0] = 1'b1;
@@ -449,11 +460,27 @@ package kwb_ref_pkg;
                 $sformatf("vd%0d tag %0d names slot %0d, youngest older line holds slot %0d", part, tag, slot, youngest.slot));
       end
 
+      // The three cases of design review row F-6 are held to the limit alone,
+      // every other read without contention to the nominal latency as well.
       latency = int'(cycle - read.accept_cycle);
       if (read.uncontended) begin
-        check("verdict_latency", latency == VERDICT_NOMINAL,
-              $sformatf("vd%0d tag %0d after %0d cycles without contention", part, tag, latency));
+        check("verdict_latency", latency <= VERDICT_LIMIT,
+              $sformatf("vd%0d tag %0d after %0d cycles without contention, over %0d (%0s)", part, tag, latency,
+                        VERDICT_LIMIT, latency_case(read)));
+        if (!read.last_entry && !read.after_read && !read.fetch_after)
+          check("verdict_nominal", latency == VERDICT_NOMINAL,
+                $sformatf("vd%0d tag %0d after %0d cycles without contention, not %0d", part, tag, latency,
+                          VERDICT_NOMINAL));
+        foreach (case_count[i])
+          if ((i == 0 && read.last_entry) || (i == 1 && read.after_read) || (i == 2 && read.fetch_after)) begin
+            case_count[i]++;
+            if (latency > case_max[i])
+              case_max[i] = latency;
+          end
         latency_count++;
+        if (latency != VERDICT_NOMINAL && latency_off_nominal < 12)
+          $display("NOTE: cycle %0d vd%0d tag %0d after %0d cycles without contention (%0s)", cycle, part, tag,
+                   latency, latency_case(read));
         if (latency > latency_max)
           latency_max = latency;
         if (latency < latency_min)
@@ -462,6 +489,17 @@ package kwb_ref_pkg;
           latency_off_nominal++;
       end
       return read;
+    endfunction
+
+    function string latency_case(kwb_read read);
+      string name = "";
+      if (read.last_entry)
+        name = "F-6 case a, the last free read table entry";
+      if (read.after_read)
+        name = {name, name == "" ? "" : " and ", "F-6 case b, two cycles after a read to the partition"};
+      if (read.fetch_after)
+        name = {name, name == "" ? "" : " and ", "F-6 case c, a fetch return one cycle later"};
+      return name == "" ? "none of the F-6 cases" : name;
     endfunction
 
     // RETURNS
@@ -491,6 +529,9 @@ package kwb_ref_pkg;
       kwb_part_state state = parts[part];
       now = cycle;
       state.last_fetch_return = cycle;
+      foreach (state.unverdicted[i])
+        if (state.unverdicted[i].accept_cycle == cycle - 1)
+          state.unverdicted[i].fetch_after = 1'b1;
       foreach (state.lines[i])
         if (state.lines[i].fetched && !state.lines[i].fetch_returned && state.lines[i].slot == int'(slot)) begin
           state.lines[i].fetch_returned = 1'b1;

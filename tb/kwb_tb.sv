@@ -187,6 +187,7 @@ module kwb_tb;
   int             read_delay_min = 1;
   int             read_delay_max = 4;
   kwb_return_item return_queue [4][$];
+  longint         credit_at [4][$];     // drain credits planned for exact cycles
   kwb_read        slot_wait [4][$];
   kwb_return_item stale_pool [$];
 
@@ -538,6 +539,7 @@ module kwb_tb;
         stale_pool.push_back(ret);
       end
       slot_wait[n].delete();
+      credit_at[n].delete();
     end
     for (int k = 0; k < 2; k++) begin
       lane_credits[k] = 0;
@@ -610,8 +612,15 @@ module kwb_tb;
           CREDIT_DEMAND: limit = credit_demand(n) < DRAIN_CREDIT_MAX ? credit_demand(n) : DRAIN_CREDIT_MAX;
           default:       limit = 0;
         endcase
-        if (credit_outstanding[n] < limit && rng.chance(credit_percent[n])) begin
+        if (credit_at[n].size() > 0 && credit_at[n][0] <= now) begin
+          model.check("scenario_timing", credit_at[n][0] == now,
+                      $sformatf("drain credit on dr%0d planned for cycle %0d missed", n, credit_at[n][0]));
+          void'(credit_at[n].pop_front());
           dr_credit[n] = 1'b1;
+        end else if (credit_outstanding[n] < limit && rng.chance(credit_percent[n])) begin
+          dr_credit[n] = 1'b1;
+        end
+        if (dr_credit[n]) begin
           credit_outstanding[n]++;
           model.drain_credit(n);
           last_activity = now;
@@ -915,6 +924,17 @@ module kwb_tb;
     return_queue[part].push_back(ret);
   endfunction
 
+  // Moves the return of a fetch already seen to an exact cycle
+  function automatic bit plan_fetch_return(int part, int slot, longint at);
+    foreach (return_queue[part][i])
+      if (return_queue[part][i].fetch && return_queue[part][i].id == 6'(slot)) begin
+        return_queue[part][i].ready = at;
+        return_queue[part][i].exact = 1'b1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic void set_credits(int part, int mode, int percent = 100);
     credit_mode[part] = mode;
     credit_percent[part] = percent;
@@ -1081,9 +1101,16 @@ module kwb_tb;
              model.total_verdicts, model.total_hits, axi_ops_done);
     foreach (model.check_count[name])
       $display("CHECKS %0s %0d", name, model.check_count[name]);
-    if (model.latency_count > 0)
+    if (model.latency_count > 0) begin
       $display("SUMMARY verdict latency without contention: %0d reads, %0d to %0d cycles, %0d not %0d",
                model.latency_count, model.latency_min, model.latency_max, model.latency_off_nominal, VERDICT_NOMINAL);
+      foreach (model.case_count[i])
+        if (model.case_count[i] > 0)
+          $display("SUMMARY verdict latency in F-6 case %0s: %0d reads, longest %0d cycles",
+                   i == 0 ? "a (last free read table entry)" : i == 1 ? "b (two cycles after a read)" :
+                   "c (fetch return one cycle later)", model.case_count[i], model.case_max[i]);
+      $display("FIGURE verdict_latency_cycles %0d", model.latency_max);
+    end
     $display("FIGURE cycles %0d", now);
     if (model.error_count == 0 && missing == 0)
       $display("BENCH PASS");
@@ -1236,6 +1263,254 @@ module kwb_tb;
       @(posedge clk);
   endtask
 
+  // VERDICT LATENCY IN THE F-6 CASES
+  function automatic bit latency_case_seen(kwb_read_item item, int which);
+    if (item.read == null || !item.read.uncontended)
+      return 0;
+    case (which)
+      0: return item.read.last_entry;
+      1: return item.read.after_read;
+      default: return item.read.fetch_after;
+    endcase
+  endfunction
+
+  // Case b: a read two cycles after another read to the partition, on each
+  // pair of ports
+  task automatic latency_after_read(int part, int pairs);
+    for (int pair = 0; pair < pairs; pair++) begin
+      longint start = now + 3;
+      kwb_read_item first = push_read(pair / 2 % 2, random_addr(part), start, 1);
+      kwb_read_item second = push_read(pair % 2, random_addr(part), start + 2, 1);
+      wait_verdict(second, 60, "F-6 case b");
+      model.check("scenario", latency_case_seen(second, 1),
+                  $sformatf("F-6 case b: read on rc%0d two cycles after rc%0d to partition %0d not free of contention",
+                            pair % 2, pair / 2 % 2, part));
+      cycles(4);
+    end
+  endtask
+
+  // Case a: a lone read takes the last free read table entry, on both ports,
+  // and then an entry whose read returns in the same cycle or up to three
+  // cycles before
+  task automatic latency_last_entry(int part, bit freed);
+    kwb_read_item fillers [$];
+    kwb_read_item blocker;
+    for (int i = 0; i < READ_TABLE - 1; i++) begin
+      fillers.push_back(push_read(i % 2, random_addr(part)));
+      fillers[i].manual_return = 1'b1;
+    end
+    wait_verdict(fillers[READ_TABLE - 2], 100, "F-6 case a");
+    cycles(4);
+
+    for (int port = 0; port < 2; port++) begin
+      kwb_read_item read = push_read(port, random_addr(part), now + 3, 1);
+      longint start;
+      wait_verdict(read, 60, "F-6 case a");
+      model.check("scenario", latency_case_seen(read, 0),
+                  $sformatf("F-6 case a: read on rc%0d into the last entry of partition %0d not free of contention",
+                            port, part));
+      start = now;
+      while (!was_returned(read) && now < start + 40)
+        cycles(1);
+      cycles(2);
+    end
+
+    if (freed) begin
+      blocker = push_read(0, random_addr(part));
+      blocker.manual_return = 1'b1;
+      wait_verdict(blocker, 60, "F-6 case a");
+      for (int ahead = 0; ahead <= 3; ahead++) begin
+        longint start = now + 4;
+        kwb_read_item read;
+        push_return(part, 1'b0, blocker.tag, start);
+        read = push_read(ahead % 2, random_addr(part), start + ahead, 1);
+        read.manual_return = 1'b1;
+        wait_verdict(read, 60, "F-6 case a");
+        model.check("scenario", latency_case_seen(read, 0),
+                    $sformatf("F-6 case a: read %0d cycles after a return freed the last entry of partition %0d not free of contention",
+                              ahead, part));
+        blocker = read;
+        cycles(2);
+      end
+
+      // Two returns a few cycles apart and a read with the second, which
+      // leaves it one spare entry, so it is held to the nominal latency
+      for (int gap = 1; gap <= 3; gap++) begin
+        longint start = now + 4;
+        kwb_read_item read;
+        push_return(part, 1'b0, fillers[gap].tag, start);
+        push_return(part, 1'b0, blocker.tag, start + gap);
+        read = push_read(gap % 2, random_addr(part), start + gap, 1);
+        read.manual_return = 1'b1;
+        wait_verdict(read, 60, "F-6 case a");
+        model.check("scenario", read.read != null && read.read.uncontended && !read.read.last_entry,
+                    $sformatf("read with a spare entry in partition %0d not free of contention", part));
+        fillers[gap] = push_read(0, random_addr(part));
+        fillers[gap].manual_return = 1'b1;
+        wait_verdict(fillers[gap], 60, "F-6 case a");
+        blocker = read;
+        cycles(2);
+      end
+      push_return(part, 1'b0, blocker.tag, now + 2);
+    end
+    foreach (fillers[i])
+      push_return(part, 1'b0, fillers[i].tag, now + 3 + i);
+    wait_idle(200, "F-6 case a");
+  endtask
+
+  // Case c: a fetch return on the partition's port one cycle after the read,
+  // which goes to the fetching line's address or elsewhere. Later rounds
+  // move the return two and three cycles after the read.
+  task automatic latency_fetch_return(int part, int rounds);
+    fetch_hold[part] = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      logic [23:0] target = random_addr(part);
+      int after = round < 4 ? 1 : round - 2;
+      kwb_line_item line = push_line(part % 2, target, 32'hF0F0_FF00);
+      kwb_read_item read;
+      longint start = now;
+      while (!was_fetched(line) && now < start + 60)
+        cycles(1);
+      start = now + 12;
+      model.check("scenario", was_fetched(line) && plan_fetch_return(part, line.line.slot, start + after),
+                  $sformatf("F-6 case c: partial line in partition %0d did not fetch", part));
+      read = push_read(round % 2, round % 4 < 2 ? target : random_addr(part), start, 1);
+      wait_verdict(read, 60, "F-6 case c");
+      if (after == 1)
+        model.check("scenario", latency_case_seen(read, 2),
+                    $sformatf("F-6 case c: read with a fetch return after it in partition %0d not free of contention", part));
+      wait_drained(line, 100, "F-6 case c");
+      cycles(10);
+    end
+    fetch_hold[part] = 1'b0;
+  endtask
+
+  // Lookups in the cycle after a drain. Every partition holds 64 lines to one
+  // bank, which drain in order as drain credits come one at a time. Reads
+  // to the line that drains next reach the partition every other cycle, so
+  // that the bank is picked between two lookups and the second one comes in
+  // the cycle after the pick. Its verdict must not count the line.
+  task automatic lookup_after_drain();
+    logic [23:0] lines [4][64];
+    longint base;
+    int held;
+    wait_idle(600, "lookup after drain");
+    set_all_credits(CREDIT_HOLD);
+    for (int part = 0; part < 4; part++) begin
+      bit used [logic [23:0]];
+      model.check("scenario", credit_outstanding[part] == 0,
+                  $sformatf("lookup after drain: partition %0d holds %0d drain credits", part, credit_outstanding[part]));
+      for (int i = 0; i < PART_SLOTS; i++) begin
+        do
+          lines[part][i] = random_addr(part, (3 + 5 * part) % 16);
+        while (used.exists(lines[part][i]));
+        used[lines[part][i]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < PART_SLOTS; i++)
+      for (int part = 0; part < 4; part++)
+        void'(push_line(part % 2, lines[part][i]));
+    while (!queues_empty() || model.lane_open[0].size() > 0 || model.lane_open[1].size() > 0)
+      cycles(1);
+    cycles(10);
+    held = model.lines_pending();
+    model.check("scenario", held == 4 * PART_SLOTS, $sformatf("lookup after drain: %0d lines held, not 256", held));
+
+    // Credit for line i in cycle base + 8i, reads from two cycles before it
+    // up to the next line's. Partitions 2 and 3 run one cycle later, so
+    // that each port carries a read in every cycle.
+    base = now + 6;
+    for (int step = -1; step < 4 * PART_SLOTS - 1; step++)
+      for (int part = 0; part < 4; part++) begin
+        longint at = base + part / 2 + 2 * step;
+        void'(push_read(part % 2, lines[part][(step + 1) / 4], at, 1));
+        if ((step + 1) % 4 == 1)
+          credit_at[part].push_back(at);
+      end
+    while (now < base + 8 * PART_SLOTS + 20)
+      cycles(1);
+    model.check("scenario", model.lines_pending() == 0,
+                $sformatf("lookup after drain: %0d lines left after the last credit", model.lines_pending()));
+    set_all_credits(CREDIT_DEMAND);
+    wait_idle(300, "lookup after drain");
+  endtask
+
+  // Lines held behind reads in every read table entry and every bank. In
+  // each of 16 turns every partition fills its read table, entry e with a
+  // read to bank e + turn, and every bank takes a partial line and then a
+  // full line behind the read to its bank. The partial lines fetch, and
+  // their returns come one every three cycles, so that each waiting line
+  // moves up to the head of its bank while no other head is ready. It must
+  // then wait there until its read returns.
+  task automatic mask_walk();
+    for (int turn = 0; turn < 16; turn++) begin
+      logic [23:0] target [4][16];
+      kwb_read_item reads [4][16];
+      kwb_line_item heads [4][16];
+      kwb_line_item waiting [4][16];
+      longint start;
+      int fetched;
+      bit heads_drained = 1'b1;
+      bit held = 1'b1;
+      wait_idle(600, "mask walk");
+      start = now + 3;
+      for (int i = 0; i < READ_TABLE; i++)
+        for (int part = 0; part < 4; part++) begin
+          target[part][i] = random_addr(part, (i + turn) % 16);
+          reads[part][i] = push_read(part % 2, target[part][i], start + 2 * i + part / 2);
+          reads[part][i].manual_return = 1'b1;
+        end
+      for (int part = 0; part < 4; part++)
+        wait_verdict(reads[part][READ_TABLE - 1], 200, "mask walk");
+
+      // Partial line and waiting line per bank
+      for (int part = 0; part < 4; part++)
+        fetch_hold[part] = 1'b1;
+      for (int bank = 0; bank < 16; bank++)
+        for (int part = 0; part < 4; part++) begin
+          logic [23:0] own = target[part][(bank + 16 - turn) % 16];
+          logic [23:0] other = own;
+          while (other == own)
+            other = random_addr(part, bank);
+          heads[part][bank] = push_line(part % 2, other, random_be() & 32'hFFFF_FFFE);
+          waiting[part][bank] = push_line(part % 2, own);
+        end
+      start = now;
+      do begin
+        cycles(1);
+        fetched = 0;
+        foreach (heads[part, bank])
+          fetched += was_fetched(heads[part][bank]);
+      end while (fetched < 64 && now < start + 300);
+      cycles(4);
+      model.check("scenario", fetched == 64, $sformatf("mask walk turn %0d: %0d of 64 partial lines fetched", turn, fetched));
+
+      // Fetch returns one at a time in every partition
+      for (int i = 0; i < 16; i++) begin
+        for (int part = 0; part < 4; part++)
+          fetch_hold[part] = 1'b0;
+        cycles(1);
+        for (int part = 0; part < 4; part++)
+          fetch_hold[part] = 1'b1;
+        cycles(2);
+      end
+      for (int part = 0; part < 4; part++)
+        fetch_hold[part] = 1'b0;
+      cycles(12);
+      foreach (heads[part, bank]) begin
+        heads_drained &= was_drained(heads[part][bank]);
+        held &= !was_drained(waiting[part][bank]);
+      end
+      model.check("scenario", heads_drained && held,
+                  $sformatf("mask walk turn %0d: a partial line did not drain or a waiting line did", turn));
+
+      for (int i = 0; i < READ_TABLE; i++)
+        for (int part = 0; part < 4; part++)
+          push_return(part, 1'b0, reads[part][i].tag, now + 2 + i);
+      wait_idle(300, "mask walk");
+    end
+  endtask
+
   // Workload: full rate, then two partitions at a time, then reads alone
   task automatic test_workload();
     longint window_start;
@@ -1246,6 +1521,7 @@ module kwb_tb;
     real partition_rate;
     require_traffic();
     require("verdict_latency");
+    require("verdict_nominal");
     require("throughput");
     set_all_credits(CREDIT_KEEPUP);
     read_delay_min = 2;
@@ -1319,8 +1595,15 @@ module kwb_tb;
                 partition_rate));
     $display("FIGURE ingress_lines_per_cycle %0.3f", ingress);
     $display("FIGURE partition_lines_per_cycle %0.3f", partition_rate);
-    if (model.latency_count > 0)
-      $display("FIGURE verdict_latency_cycles %0d", model.latency_max);
+
+    // PHASE 4: THE F-6 CASES
+    // Each partition meets the three cases once, so that the latency figure
+    // counts them.
+    for (int part = 0; part < 4; part++) begin
+      latency_after_read(part, 1);
+      latency_last_entry(part, 0);
+      latency_fetch_return(part, 1);
+    end
   endtask
 
   // Ordering over both lanes and both read ports (DR-1, DR-2, DR-9)
@@ -1514,10 +1797,12 @@ module kwb_tb;
   // Hazards between lines and reads to one address (DR-3, DR-4)
   task automatic test_hazard();
     int index = 0;
+    max_cycles = 20000;
     require_traffic();
     require("verdict_slot");
     require("verdict_before_drain");
     require("verdict_latency");
+    require("verdict_nominal");
     require("scenario");
     wait_credits();
 
@@ -1801,18 +2086,13 @@ module kwb_tb;
         end
 
         // Sixteen reads per partition at planned cycles, so that they take
-        // the table entries in order. The last two of a partition share a
-        // cycle, which leaves a lone read into the last free entry out.
+        // the table entries in order
         set_all_credits(CREDIT_HOLD);
         start = now + 3;
         for (int i = 0; i < 16; i++)
           for (int part = 0; part < 4; part++) begin
-            if (i < 14)
-              reads[part][i] = push_read(part % 2, target[part][(4 * fill + 5 * part + i) % 16],
-                                         start + 2 * i + part / 2, 1);
-            else
-              reads[part][i] = push_read(i % 2, target[part][(4 * fill + 5 * part + i) % 16],
-                                         start + 28 + 2 * part, 1);
+            reads[part][i] = push_read(part % 2, target[part][(4 * fill + 5 * part + i) % 16],
+                                       start + 2 * i + part / 2, 1);
             reads[part][i].manual_return = 1'b1;
           end
         for (int part = 0; part < 4; part++)
@@ -1874,6 +2154,16 @@ module kwb_tb;
       $display("SUMMARY slots held by a line behind an older read: %0d, %0d, %0d, %0d of 64 in partitions 0 to 3",
                slots_covered[0], slots_covered[1], slots_covered[2], slots_covered[3]);
     end
+
+    // F-6 cases a and b in every partition
+    wait_idle(600, "F-6 cases");
+    for (int part = 0; part < 4; part++) begin
+      latency_after_read(part, 4);
+      latency_last_entry(part, 1);
+    end
+
+    lookup_after_drain();
+    mask_walk();
   endtask
 
   // Partial lines, fetches and merges
@@ -1884,6 +2174,7 @@ module kwb_tb;
     require("fetch_partial");
     require("fetch_before_drain");
     require("drain_slot");
+    require("verdict_latency");
     require("scenario");
     wait_credits();
     fetch_delay_min = 1;
@@ -2010,6 +2301,10 @@ module kwb_tb;
     end
     fetch_delay_min = 1;
     fetch_delay_max = 12;
+
+    // F-6 case c in every partition
+    for (int part = 0; part < 4; part++)
+      latency_fetch_return(part, 6);
   endtask
 
   // Backpressure on every port

@@ -44,6 +44,9 @@ package kwb_tb_pkg;
     logic [5:0]   tag;
     logic [255:0] expected_image;     // DRAM line that the read must find
     bit           uncontended;
+    bit           last_entry;         // took the last free entry of the read table
+    bit           after_read;         // two cycles after another read to the partition
+    bit           fetch_after;        // a fetch return on the partition one cycle later
     bit           verdicted;
     longint       verdict_cycle;
     bit           hit;
