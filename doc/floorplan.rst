@@ -35,7 +35,9 @@ The first estimate of 72 x 120 um was made at 24,000 cells. We kept its shape (h
 Macros
 ~~~~~~
 
-The four data macros and the mask and flag macro stand in two columns flush with the west and east core edges: ``u_data0``, ``u_data1`` and ``u_meta`` in the west, ``u_data2`` and ``u_data3`` in the east. Each column is centred in height and its macros abut, so no row is cut into a sliver beside them. The macro pins are on the left edge of the unflipped cell, so the west column is mirrored (``MY``) and the east column is not (``R0``): all pins face the middle. Rows within 2 um of a macro are cut (``MACRO_ROWS_HALO_X``, ``_Y``), which keeps cells out of the halo.
+The four data macros and the mask and flag macro stand in two columns flush with the west and east core edges: ``u_data0``, ``u_data1`` and ``u_meta`` in the west, ``u_data2`` and ``u_data3`` in the east. Each column is centred in height. The macro pins are on the left edge of the unflipped cell, so the west column is mirrored (``MY``) and the east column is not (``R0``): all pins face the middle. Rows within 2 um of a macro's top and bottom and within 5 um of its sides are cut (``MACRO_ROWS_HALO_Y``, ``MACRO_ROWS_HALO_X``), which keeps cells out of the halo and leaves a free strip in front of the 270 pins of each macro.
+
+Every macro origin lies on a multiple of 0.432 um in x and 2.16 um in y. The pins are 24 nm squares on M4 at the track pitch from the macro's origin, and only there do the M4 tracks (0.048 um from 0.012 um) pass through their centres while the macro stays on the site and row grid. The first routing of the partition, with the macros on the row grid alone, found no path to eleven pins of the west column (``DRT-0255``, with ``DRT-0419`` on each pin). The same rule places the partitions and the landing macros of the top, whose partition pins lie on M3 and M5.
 
 Data flows north to south. Line data enters on the north edge and drains on the south edge, bits 0 to 127 on the west half and 128 to 255 on the east half, which matches the columns.
 

@@ -178,11 +178,11 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
      - 380 to 480 ps, mean near 430 ps
      - skew across the subsystem at most 100 ps
    * - partition clock pin
-     - 200 ps within 10 ps
+     - 230 ps within 10 ps
      - inside the 25 ps that the requirements allow against the budgets
    * - partition sinks after the pin
-     - 190 to 270 ps
-     - 80 ps of skew inside a partition, 200 + 190 - 10 = 380 and 200 + 270 + 10 = 480
+     - 160 to 240 ps
+     - 80 ps of skew inside a partition, 230 + 160 - 10 = 380 and 230 + 240 + 10 = 480
    * - insertion delay
      - at most 595 ps, 715 ps through the divider
      - requirements
@@ -193,8 +193,8 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
 - Useful skew stays inside the window. Input port registers sit early (up to 40 ps before the mean, inside the 47 ps that sign-off allows port registers at 5% of the period), so that hold at 0 ps minimum input delay needs about one cell per input.
 - On the zero-logic hops into a partition (steering queue and read return), the top's launching registers sit late in the window and the partition's capturing registers early, so hold closes with few buffers.
 - Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early. Each macro gets a leaf buffer of its own beside the leaf buffer of its nearest flop, because on a shared leaf net its clock pins arrived 30 ps late and cost hold buffers at the write ports.
-- The partition's own tree sets the split of the window. With SLVT clock buffers (``BUFx12f``, ``BUFx16f``) its sinks lie 200 to 258 ps after the pin (57 ps of skew), and with LVT buffers 290 to 380 ps. The plan's first split (pin at 230 ps, sinks 160 to 240 ps after it) could not be built, so the pin moved to 200 ps and the window of the sinks stayed where it was.
 - The partition pins are fed by a trunk of their own, an H-tree from the clock port with equal branches, built after the tree builder has clocked the top's registers. The top's tree is then delayed at its root until its sinks reach the middle of the window.
+- The partition's tree is built with SLVT clock buffers (``BUFx12f``, ``BUFx16f``). With LVT buffers its sinks lay 290 to 380 ps after the pin, with SLVT buffers 200 to 258 ps, still above the 240 ps of the window. The trunk is wire-bound (about 370 um from the port to the farthest pin, 33 ps a 100 um stage at SS), so the pin cannot come earlier than about 230 ps, and the latest partition sinks land near 488 ps. The clock record gives the figures, and the miss is listed among the open items.
 
 Timing exceptions
 -----------------
@@ -243,7 +243,7 @@ Power
 Partition budgets
 -----------------
 
-Every partition port faces a top register within 40 um, with no logic between. The budgets count from the mean clock arrival at the partition's registers (partition pin at 200 ps, sinks 190 to 270 ps after it). Top registers that launch into a partition sit late in the window (430 to 480 ps) and top registers that capture from it sit early (380 to 430 ps). Clock-to-output, setup and hold are those of ``SDFHx1_ASAP7_75t_L`` driving 8 fF (40 um of wire and one flop input).
+Every partition port faces a top register within 40 um, with no logic between. The budgets count from the mean clock arrival at the partition's registers (partition pin at 230 ps, sinks 160 to 240 ps after it). Top registers that launch into a partition sit late in the window (430 to 480 ps) and top registers that capture from it sit early (380 to 430 ps). Clock-to-output, setup and hold are those of ``SDFHx1_ASAP7_75t_L`` driving 8 fF (40 um of wire and one flop input).
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +313,7 @@ The outlines come from the first synthesis with ``LINES`` = 64 and must be deriv
      - 82.62 x 136.89 um
      - 371 x 207 um (1.79 to 1)
 
-- Partition: the first estimate's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
+- Partition: the first estimate's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo (5 um on the pin side), origins on the M4 track grid. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
 - Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers and a 56 um north band. The north band was widened from the first estimate of 44 um because global routing of the first top placement overflowed there: the partitions block M1 to M6 over their area, and both lanes cross the north band toward all four steering queues. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
 
 Sizes

@@ -39,7 +39,7 @@ part-route:
 part-finish:
 	$(KWB_ORFS_PART) do-finish do-gds
 part-floorplan-on:
-	$(KWB_ORFS_PART) do-floorplan do-place do-cts do-route
+	$(KWB_ORFS_PART) do-floorplan do-place do-cts do-route do-finish do-gds
 # From the RTL to the GDS, as make decides.
 part-all:
 	$(KWB_ORFS_PART) finish

@@ -8,7 +8,7 @@ CHECK_TOP ?= $(CHECK_RESULTS)/kwb_top/base
 # check-own runs on the partition that CI places in its own variant.
 CHECK_OWN_PART ?= $(CHECK_RESULTS)/kwb_part/ci
 
-.PHONY: check-xprop check-xprop-netlist check-vt check-hold-buffers check-utilization \
+.PHONY: check-final check-xprop check-xprop-netlist check-vt check-hold-buffers check-utilization \
         check-clock check-scan check-flat-timing check-own check-own-vt check-own-utilization \
         check-xprop-case check-vt-case check-hold-buffers-case check-utilization-case \
         check-clock-case check-scan-case check-flat-timing-case update-xprop-case
@@ -117,6 +117,18 @@ check-scan-case:
 check-flat-timing-case:
 	$(EXPECT_FAIL) flat_timing_case 'missing $(CHECK_CASES_DIR)/no_such_netlist.v' -- \
 	  bash $(CHECKS)/flat_timing.sh --name flat_timing_case --part-netlist $(CHECK_CASES_DIR)/no_such_netlist.v
+
+# OWN CHECKS ON THE FINAL LAYOUTS
+CHECK_FINAL = check-xprop-netlist check-vt check-hold-buffers check-utilization check-clock \
+  check-scan check-flat-timing
+
+check-final:
+	@failed=(); \
+	for target in $(CHECK_FINAL); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed+=($$target); \
+	done; \
+	echo "check-final: $$(( $(words $(CHECK_FINAL)) - $${#failed[@]} )) passed, $${#failed[@]} failed $${failed[*]}"; \
+	[ $${#failed[@]} -eq 0 ]
 
 CHECK_OWN = check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
   check-hold-buffers-case check-utilization-case check-clock-case check-scan-case check-flat-timing-case

@@ -37,8 +37,8 @@ finish() {
 }
 
 # FUNCTION AND PLACEMENT
-start function_part signoff run signoff/kwb_part.toml --only lock,design,bench,mutants --out build/signoff/ci_kwb_part
-start function_top signoff run signoff/kwb_top.toml --only lock,design,bench,mutants --out build/signoff/ci_kwb_top
+start function_part signoff run signoff/kwb_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_part
+start function_top signoff run signoff/kwb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_top
 start part_place make --no-print-directory ci-part-place
 start top_synth make --no-print-directory ci-top-synth
 finish

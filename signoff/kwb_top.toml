@@ -1,4 +1,4 @@
-include = "signoff/kwb_top.limits.toml"
+include = ["signoff/kwb_top.limits.toml", "signoff/kwb_top.sources.toml"]
 design = "designs/kwb_top.json"
 
 [vars]

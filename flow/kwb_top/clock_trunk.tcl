@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_step 120.0
-set pin_target 200.0
+set pin_target 230.0
 set sink_target 430.0
 set ::kwb_clock_cells 0
 
@@ -108,7 +108,10 @@ foreach inst [$block getInsts] {
 }
 set mean [kwb_mean [kwb_arrival $sink_pins]]
 puts "top sinks before root delay: mean [format %.1f $mean] ps"
-set root_net $port_net
+# The first root buffer is always placed. It takes the tree off the port's
+# weak driver, which would otherwise slow the trunk by about 30 ps.
+set root_net [kwb_clock_delay $trunk_master $port_net $trunk_x $port_y]
+set mean [kwb_mean [kwb_arrival $sink_pins]]
 while {$mean < $sink_target - 10.0} {
   set root_net [kwb_clock_delay $trunk_master $root_net $trunk_x $port_y]
   set mean [kwb_mean [kwb_arrival $sink_pins]]

@@ -37,3 +37,13 @@ export PRE_FINAL_REPORT_TCL = $(KWB_ROOT)/flow/kwb_top/layer_rc.tcl
 
 # SCAN
 export KWB_SCAN_CHAINS = 16 17 18 19
+
+# CLOCK TREE
+# The builder's own clustering serves the top, whose sinks are spread over
+# the bands. After the tree is built, tree nets with many leaf buffers are
+# split and every leaf is delayed to the floor (SS, placement parasitics).
+export CTS_CLUSTER_SIZE =
+export CTS_CLUSTER_DIAMETER =
+export KWB_CLOCK_SPLIT_FANOUT = 12
+export KWB_CLOCK_FLOOR = 440
+export KWB_MACRO_PIN_BUFFERS = 1

@@ -94,17 +94,19 @@ proc kwb_macros {master_name pattern} {
 # counted from the core origin. Snapping up keeps abutted macros apart, and
 # snapping x down keeps a macro against the east core edge inside the core.
 proc kwb_snap {x y {x_direction up}} {
-  set core [[ord::get_db_block] getCoreArea]
-  set core_lx [ord::dbu_to_microns [$core xMin]]
-  set core_ly [ord::dbu_to_microns [$core yMin]]
-  set site 0.054
-  set row 0.270
+  # A macro's pins sit on the track pitch from its origin. The origin goes on
+  # a multiple of 0.432 um in x, where sites (0.054 um from the core edge at
+  # 1.08 um) and the M3 and M5 tracks (0.036 and 0.048 um from 0.012 um) meet,
+  # and of 2.16 um in y, where rows (0.27 um) and M4 tracks (0.048 um) meet.
+  # Off the tracks, the router found no path to some pins.
+  set track_column 0.432
+  set track_row 2.16
   if {$x_direction eq "up"} {
-    set snapped_x [expr {$core_lx + ceil(($x - $core_lx) / $site - 1e-6) * $site}]
+    set snapped_x [expr {ceil($x / $track_column - 1e-6) * $track_column}]
   } else {
-    set snapped_x [expr {$core_lx + floor(($x - $core_lx) / $site + 1e-6) * $site}]
+    set snapped_x [expr {floor($x / $track_column + 1e-6) * $track_column}]
   }
-  set snapped_y [expr {$core_ly + ceil(($y - $core_ly) / $row - 1e-6) * $row}]
+  set snapped_y [expr {ceil($y / $track_row - 1e-6) * $track_row}]
   return [list [format %.3f $snapped_x] [format %.3f $snapped_y]]
 }
 

@@ -36,6 +36,8 @@ if {[info exists ::env(KWB_SPEF)] && $::env(KWB_SPEF) ne ""} {
   puts "clock parasitics from $::env(KWB_SPEF)"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # As in the flow: the tree is routed on M4 and above.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   puts "clock parasitics estimated from placement"
 }

@@ -5,10 +5,10 @@
 set limits {
   sink_min 380
   sink_max 480
-  pin_target 200
+  pin_target 230
   pin_tolerance 10
-  internal_min 190
-  internal_max 270
+  internal_min 160
+  internal_max 240
   partition_skew 80
   design_skew 100
   insertion_max 595
