@@ -194,7 +194,7 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
 - On the zero-logic hops into a partition (steering queue and read return), the top's launching registers sit late in the window and the partition's capturing registers early, so hold closes with few buffers.
 - Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early. Each macro gets a leaf buffer of its own beside the leaf buffer of its nearest flop, because on a shared leaf net its clock pins arrived 30 ps late and cost hold buffers at the write ports.
 - The partition pins are fed by a trunk of their own, an H-tree from the clock port with equal branches, built after the tree builder has clocked the top's registers. The top's tree is then delayed at its root until its sinks reach the middle of the window.
-- The partition's tree is built with SLVT clock buffers (``BUFx12f``, ``BUFx16f``). With LVT buffers its sinks lay 290 to 380 ps after the pin, with SLVT buffers 200 to 258 ps, still above the 240 ps of the window. The trunk is wire-bound (about 370 um from the port to the farthest pin, 33 ps a 100 um stage at SS), so the pin cannot come earlier than about 230 ps, and the latest partition sinks land near 488 ps. The clock record gives the figures, and the miss is listed among the open items.
+- The partition's tree is built with SLVT clock buffers (``BUFx12f``, ``BUFx16f``). With LVT buffers its sinks lay 290 to 380 ps after the pin. Routed and extracted (partition run 7), its sinks lie 180 to 238 ps after the pin at SS, with 58 ps of skew. The trunk to the partition pins is bound by its wire (about 370 um from the port to each pin, 33 ps a 100 um stage at SS), so 230 ps is about as early as the pins can be reached.
 
 Timing exceptions
 -----------------

@@ -16,7 +16,7 @@ KWB_ORFS_TOP = $(KWB_ORFS) DESIGN_CONFIG=$(KWB_FLOW_ROOT)/flow/kwb_top/config.mk
 KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/$(KWB_VARIANT)
 KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/$(KWB_VARIANT)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-abstract part-clean \
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-eco part-abstract part-clean \
         top-synth top-floorplan top-place top-cts top-route top-finish top-all top-clean ci-part-place ci-top-synth \
         check-floorplan-case
 
@@ -50,17 +50,41 @@ part-clean:
 KWB_ABSTRACT_SOURCE ?= 6_final
 KWB_MACRO_LIB_PATH = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 KWB_VIEWS = $(KWB_WORK)/views/kwb_part
+KWB_CORNER_LIBS_slow = WC_NLDM_LIB_FILES
+KWB_CORNER_LIBS_typical = TC_NLDM_LIB_FILES
+KWB_CORNER_LIBS_fast = BC_NLDM_LIB_FILES
 part-abstract:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 \
+	  part-abstract-slow part-abstract-typical part-abstract-fast
+part-abstract-%:
 	mkdir -p $(KWB_VIEWS)
-	for corner in slow typical fast; do \
-	  case $$corner in slow) list=WC_NLDM_LIB_FILES ;; typical) list=TC_NLDM_LIB_FILES ;; fast) list=BC_NLDM_LIB_FILES ;; esac; \
-	  libs="$$($(KWB_ORFS_PART) -s print-$$list | sed -n 's/^[A-Z_]*: //p') $(KWB_MACRO_LIB_PATH)"; \
-	  KWB_LIBS="$$libs" KWB_CORNER=$$corner KWB_RESULTS=$(KWB_PART_RESULTS) \
+	libs="$$($(KWB_ORFS_PART) -s print-$(KWB_CORNER_LIBS_$*) | sed -n 's/^[A-Z_]*: //p') $(KWB_MACRO_LIB_PATH)"; \
+	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_PART_RESULTS) \
 	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
-	    > $(KWB_VIEWS)_$$corner.log 2>&1 || exit 1; \
-	done
+	    > $(KWB_VIEWS)_$*.log 2>&1
+
+# PARTITION ECO
+# The last misses of the routed partition, repaired on its routed database as a
+# stage of its own, which writes the variant eco. The files that later checks
+# read from the base variant go with it.
+KWB_ECO_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/eco
+part-eco:
+	mkdir -p $(KWB_ECO_RESULTS)
+	cp $(KWB_PART_RESULTS)/1_2_yosys.v $(KWB_PART_RESULTS)/1_synth.sdc $(KWB_PART_RESULTS)/scan_chains.txt \
+	  $(KWB_PART_RESULTS)/2_floorplan.odb $(KWB_PART_RESULTS)/3_place.odb $(KWB_ECO_RESULTS)/
+	slow="$$($(KWB_ORFS_PART) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	fast="$$($(KWB_ORFS_PART) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	fill="$$($(KWB_ORFS_PART) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
+	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" KWB_FILL_CELLS="$$fill" KWB_DONT_USE='$(KWB_DONT_USE)' \
+	  KWB_ECO_SOURCE=$(KWB_PART_RESULTS) KWB_ECO_TARGET=$(KWB_ECO_RESULTS) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco.tcl \
+	  > $(KWB_WORK)/part_eco.log 2>&1
+	$(KWB_ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
 
 # TOP
 top-synth:

@@ -190,8 +190,17 @@ module kwb_landing_fifo (
   assign occupancy = stored_q;
 
   // CHECKS
+  // A simulation from a random state would trip the checks before reset
+  // acts, so they start once reset has been seen.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(pop && !head_valid));
       assert (!(pop && grant));
       assert (!(fetch_q && stored_q == '0));

@@ -111,8 +111,17 @@ module kwb_reset_control (
 
   // The AXI ready and valid gates are timed as two-cycle paths from this flop, which holds
   // only if it rises at a clk_reg edge.
+  // A simulation from a random state would trip the checks before reset
+  // acts, so they start once reset has been seen.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!register_edges_q[1] && register_edges_next[1])
+    if (checks_on && !register_edges_q[1] && register_edges_next[1])
       ready_rises_at_register_edge: assert (phase_q);
   end
 

@@ -172,8 +172,17 @@ module kwb_steering (
   assign line_returned = returned_q;
 
   // CHECKS
+  // A simulation from a random state would trip the checks before reset
+  // acts, so they start once reset has been seen.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       for (int p = 0; p < 4; p++)
         assert (32'(space_q[p]) + 32'(returned_q[p]) <= 32'd3);
     end

@@ -82,8 +82,17 @@ module kwb_steering_queue (
   assign in_line = entry_q[0];
 
   // CHECKS
+  // A simulation from a random state would trip the checks before reset
+  // acts, so they start once reset has been seen.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(push_second && !push_first));
       assert (!(load && kept == 2'd0 && !push_first));
       assert (!(push_first && kept == 2'd3));

@@ -47,3 +47,11 @@ export CTS_CLUSTER_DIAMETER =
 export KWB_CLOCK_SPLIT_FANOUT = 12
 export KWB_CLOCK_FLOOR = 440
 export KWB_MACRO_PIN_BUFFERS = 1
+
+# ROUTING
+# The top's global routing overflows (design review F-5). The first full pass
+# is routed however dirty: global routing keeps its overflow after ten
+# congestion passes, and detailed routing stops after twelve passes, so that
+# the run ends and its misses can be counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -53,11 +53,14 @@ foreach {west_name east_name} $landing {
 # The partition's abstract shows its own wires, and its M1 to M5 are full, so
 # the top keeps its signals off those layers over each partition. M6 between
 # the partition's straps and M7 stay open to the top.
+# The obstructions stop 1 um inside the edges, where the partition's pins lie.
 set tech [$db getTech]
+set inset [ord::microns_to_dbu 1.0]
 foreach name $partitions {
   set box [[$block findInst $name] getBBox]
   foreach layer_name {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }

@@ -27,8 +27,10 @@ if {[string match 6_* $source]} {
 # The top's tree reaches the partition pin; only the latency inside counts.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name kwb_part_$corner -cell_name kwb_part $views/kwb_part_$corner.lib
-# The abstract keeps the partition's own shapes, bloated by a spacing, so that
-# the top can route over it on M6 between the partition's straps and wires.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 1 $views/kwb_part.lef
+  write_abstract_lef -bloat_occupied_layers $views/kwb_part_occupied.lef
+  write_abstract_lef -bloat_factor 1 $views/kwb_part_shapes.lef
+  source $::env(KWB_SCRIPTS)/abstract_pins.tcl
+  kwb_hybrid_abstract $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef $views/kwb_part.lef {M6}
+  file delete $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef
 }

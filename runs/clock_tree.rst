@@ -1,0 +1,97 @@
+Clock trees of both levels
+==========================
+
+The partition's tree was built on its placed databases (partition runs 5 to 7), and the top's on a trial placement of the top (top run 6, with the partition views written after the tree of partition run 5). Top run 6 was not routed to the end. Arrivals were read at SS without derate by ``scripts/checks/clock_report.sh``, with clock wires estimated as M5 as in the flow, except where a row says otherwise.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Clock buffers
+     - Macros
+     - Sinks after the pin
+     - Skew
+     - Hold buffers
+   * - 1
+     - LVT, stock clustering
+     - on the leaf net of the nearest flop
+     - 290 to 379 ps
+     - 89.5 ps
+     - 6,398 ``BUFx2``
+   * - 2
+     - SLVT ``BUFx12f``, ``BUFx16f``, clusters of 30 within 60 um
+     - same
+     - 200 to 272 ps
+     - 71.8 ps
+     - 2,891 ``HB4xp67`` (5.4% of cell area)
+   * - 3
+     - same
+     - a leaf buffer of their own
+     - 200 to 258 ps
+     - 57.1 ps
+     - 2,795
+   * - run 7
+     - same
+     - same
+     - 186 to 248 ps
+     - 62.2 ps
+     - 2,822 (5.25%)
+
+Trial 1 used the platform's clock wire estimate (51 ohm/um), the others M5 (19 ohm/um), since the tree is routed on M4 and above. In trial 1 the tree builder inserted three delay buffers and a root buffer ahead of the ungated registers to balance them against the 101 clock gates of the address and read tables, about 100 ps. SLVT buffers took 45 ps off the whole tree.
+
+The macros' clock pins are 25 fF each. Hung on the leaf net of their nearest flop they arrived 30 ps after the flops, and their write ports need 50 ps of hold, so hold repair gave them up to five cells an input. A leaf buffer of their own, driven from the same net as that flop's leaf buffer, brought them to the flops' arrival.
+
+Hold repair with ``BUFx2`` inserted 6,398 cells. The platform bars the ``HB*xp67`` delay cells (its ``*xp*`` pattern). The post-CTS hook frees them for hold repair only, and 2,891 ``HB4xp67`` cells did the same work.
+
+Top
+---
+
+The first tree of the top delayed the divider's clock gate by 250 ps, so ``clk_reg`` sinks came 250 ps after the core sinks:
+
+::
+
+   [WARNING CTS-0179] No paths found for pin u_regblock.error_q\[1\]$_SDFF_PN0_/CLK.
+   ...
+   -210.73   slack (VIOLATED)   (hold, u_steering...in_line[295] to u_regblock.error_q[1]/SI, FF)
+
+The tree builder finds no path to the sinks of a generated clock and then balances them as if they had none. The pre-CTS hook now removes the generated clock, so that the tree is built for ``clk_core`` through the gate, and the SDC is read again after the tree. The ``clk_reg`` flops then lay at 430 to 433 ps.
+
+The partition clock pins are fed by an H-tree of ``BUFx16f`` from the port, with equal branches. With a buffer every 40 um the pins were reached at 336 ps, with one every 100 um at 231 ps. The trunk is bound by its wire (about 370 um to each pin), so 230 ps is as early as it goes.
+
+The builder's own tree of the top spread its registers from 352 to 517 ps (164.7 ps of skew, with the partitions' sinks), for four reasons found in the path reports:
+
+- net repair put nine clock buffers over the partitions, and legalizing moved one of them 43 um, which made the north-west quadrant 25 to 45 ps late
+- five macro buffers on one tree net took that stage from 29 to 77 ps
+- tree nets of the fourth level drove 13 to 17 leaf buffers over up to 120 um
+- the tree hung on the port's own driver, which slowed the trunk by 33 ps
+
+The attach step now moves such buffers back inside the box of their nets, splits every tree net with 12 or more loads at its median with a copy of its driver at the far half's centre (22 nets), gives each macro clock pin a buffer of its own, takes the tree off the port through a root buffer, and delays each branch by what its earliest sink lacks against a floor of 440 ps (derated), in ``BUFx4f`` cells, over up to six measured rounds (325 cells). On the top of run 6 this gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks at SS
+     - Builder's tree
+     - With the attach step
+   * - top flops
+     - 352.5 to 517.2 ps, mean 414.5
+     - 395.1 to 447.6 ps, mean 429.8
+   * - landing macros
+     - 389.9 to 480.9 ps
+     - 425.3 to 451.1 ps
+   * - ``clk_reg`` flops
+     - 430.4 to 433.4 ps
+     - 431.6 to 435.2 ps
+   * - all core sinks of both levels
+     - 352.5 to 517.2 ps, skew 164.7 ps
+     - 395.1 to 461.3 ps, skew 66.2 ps
+
+``-balance_levels``, a tree without net repair, macro buffers two levels up and a floor per leaf (1,555 cells for the same window) were tried and did not help.
+
+Not checked here
+----------------
+
+These are placement estimates. The routed figures and FF are in the sign-off record.
