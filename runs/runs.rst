@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at SS in the ``func`` mode with placement parasitics and ideal clocks, read by ``flow/scripts/report_timing.tcl``. Hold, routing and DRC columns stay empty until a clock tree and routing exist. The record of these runs, with their paths and causes, is the placement record (``runs/placement.rst``). Pictures: ``runs/kwb_part_place.png`` (partition run 4) and ``runs/kwb_top_place.png`` (top run 5).
+Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``func`` mode with placement parasitics and ideal clocks, read by ``flow/scripts/report_timing.tcl``. From partition run 5 on, the figures come from the stage named, and partition run 7 from sign-off. The record of these runs, with their paths and causes, is the placement record (``runs/placement.rst``). Pictures: ``runs/kwb_part_place.png`` (partition run 4) and ``runs/kwb_top_place.png`` (top run 5).
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,53 @@ Each row is one run of the flow. Slack is setup at SS in the ``func`` mode with 
      - not run
      - not run
      - 33,189 cells, 71% utilization placed
+   * - part 5
+     - partition
+     - second
+     - detailed route, stopped (``DRT-0255``, macro pins off the M4 tracks)
+     - met after the tree (placement parasitics)
+     - 0
+     - 2,795 hold cells
+     - 0
+     - not reached
+     - 57.2% utilization placed
+   * - part 6
+     - partition
+     - 998e30b
+     - detailed route, stopped (``DRT-0255`` again with a 5 um pin-side halo)
+     - +0.5 ps at global route
+     - 0
+     - met at global route
+     - 0
+     - not reached
+     - as run 7
+   * - part 7
+     - partition
+     - 998e30b
+     - GDS, views, whole sign-off run (``runs/signoff.rst``)
+     - -19.3 ps (sign-off, SS)
+     - -0.61 ns, 62 endpoints
+     - -8.9 ps at FF, 4 endpoints
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 5,505 um2, 33,448 cells, 62.0% with macros
+   * - top 6
+     - top
+     - working tree before 998e30b
+     - clock tree and a trial global route (views of part 5 after its tree)
+     - not read
+     - not read
+     - not read
+     - 692 gcells after 25 congestion passes, M6 over the partitions open
+     - not run
+     - about 48,000 cells after the tree
+   * - top 7
+     - top
+     - 998e30b and the views of part 7
+     - global route (running)
+     - not read
+     - not read
+     - not read
+     - running
+     - not run
+     - not read

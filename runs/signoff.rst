@@ -1,0 +1,60 @@
+Routing and first sign-off of the partition
+===========================================
+
+Partition run 7 is the RTL of commit 998e30b (the verdict latency and register block fixes), synthesized again and taken through floorplan, placement, clock tree, routing, fill and GDS by ``make part-all``, then through ``make part-abstract`` and a whole ``signoff run signoff/kwb_part.toml``.
+
+Routing
+-------
+
+The first two routings of the partition (runs 5 and 6) stopped in detailed routing:
+
+::
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_meta.u_macro/wmask_in[9]
+   [ERROR DRT-0255] Maze Route cannot find path of net meta_write_data\[15\] in worker of routeBox ( 7980 87780 ) ( 11970 91770 ).
+
+The macro pins are 24 nm squares on M4, spaced at the track pitch from the macro's origin, and the macros stood on the row grid alone, off the M4 tracks. Widening the rows' cut on the pin side from 2 to 5 um (run 6) did not help. Run 7 puts every macro origin on a multiple of 0.432 um in x and 2.16 um in y, where sites, rows and the M3, M4 and M5 tracks meet, and detailed routing ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of run 7
+     - Figure
+   * - global route, M2 to M6
+     - 0 overflow; M3 60%, M2 46%, M5 29%, M6 2% of capacity
+   * - setup and hold after global-route repair
+     - +0.3 ps, hold met at the 10 ps margin
+   * - detailed route
+     - 11,453 violations after the first pass, 0 after the twelfth, 1 h 44 min on 8 threads
+   * - cells, cell area
+     - 33,448 placed, 5,505 um2, utilization 62.0% with macros
+   * - hold cells
+     - 3,014 (2,820 ``HB4xp67``), 5.5% of cell area
+
+Sign-off run
+------------
+
+``SIGNOFF FAIL kwb_part``: 22 checks pass (lock, design, bench, coverage, mutants, size, structure, crossings, equiv, placement, grid, macros, routing, parasitics, corners, power, exceptions, clocks, constrained, lvs, drc, goals), and these fail:
+
+::
+
+   FAIL  slack  setup/func/SS: -0.019289 ns, u_bank_queues.return1_slot[4]$_DFF_P_/QN to u_address_table.mask[0][23]$_DFF_P_/D; 62 of 14709 endpoints miss
+                hold/func/FF: -0.006184 ns, u_ingress.return3_data[254]$_DFF_P_/QN to u_data3.u_macro/wdata_in[62]; 2 of 14709 endpoints miss
+                hold/shift/FF: -0.008933 ns, same path; 2 of 21695 endpoints miss
+   FAIL  electrical  port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[0], scan_in[1], scan_in[3]
+   FAIL  ir     drop/VDD: 0.92603 % (at most 0.8), 5.83 mV at u_data1.u_macro (5.476, 70.08)
+   FAIL  sdc    driver/func: clk: driven by BUFx16f_ASAP7_75t_SL, and the specification has BUFx2_ASAP7_75t_L
+   FAIL  gatesim  %Error: kwb_steering_queue.sv:87: Assertion failed in kwb_tb.dut.u_steering.g_partition[1].u_queue
+   FAIL  rtl    outputs: 5 of 332 outputs differ from the RTL: reads_pending[0] ...
+                note: 2235 registers of the RTL have no partner
+
+Causes and what followed:
+
+- Setup: the retire compare of a read return into the write-after-read masks, the worst path since placement, lost 20 ps to the routed wires. Hold: two write data pins of a macro, 6 and 9 ps short. The ECO stage (``flow/scripts/eco.tcl``) repairs both on the routed database with the flow's extraction at both corners, where the session read the same slacks as sign-off (-19.3 and -6.2 ps). It resized 16 cells, cloned one and added 8 hold cells, and is being routed.
+- Port buffers: the scan stitch joins each scan input straight to its first flop. The ECO stage puts a ``BUFx2`` after each scan input.
+- Driver: the partition SDC drives the clock pin with ``BUFx16f``, as the top's trunk does, and the partition budgets now say so.
+- Gate simulation: the immediate assertions of the top's RTL were checked from a random start before reset had acted. They now start once reset has been seen (a simulation-only flag that synthesis removes). The bench passes on RTL with the change. It has not yet been rerun on a layout.
+- RTL comparison: 2,235 registers of the RTL (packed arrays such as ``u_bank_queues.count``) find no partner by name in the netlist, so their start states are not matched in the random runs. The comparison of the synthesized and final netlists passes. Not resolved.
+- IR drop: the drop peaks at the west column's middle macro, which the M6 pins feed only through M5 straps at 2.16 um over the macro. A denser grid over the macro column needs a new floorplan of the partition and was not made.
+
+Not run or not checked: the ECO stage's sign-off run, the partition's views after it, the FF corner of the clock report with the top, and the top's sign-off.

@@ -2,30 +2,35 @@
 
 Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It takes host write lines from the die-to-die adapter on two 256-bit lanes, holds them in four partitions (one per pseudo-channel) until DRAM timing lets them go, drains them toward the channel controller one line per cycle per partition with a CRC-16, and answers every host read with a hazard verdict. It is built in the ASAP7 kit at 1.0625 GHz as a top level `kwb_top` with four hardened instances of `kwb_part` and 30 two-port 64x64 macros.
 
-![Placed top level: four partitions in a row, landing macros in the north band](runs/kwb_top_place.png)
+![Routed partition kwb_part (partition run 7): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off.** The RTL, its testbench and the ordering models are complete, and both levels are placed on their designed floorplans within the placement goal. The top does not route yet (16,504 global-route overflows in top run 4). Clock trees, routing, GDS and the full sign-off run have not been made yet. Open faults are listed in the design review (F-1, F-5, F-6).
+**Status: not signed off.** The partition is routed, has its GDS and views, and has had a whole `signoff run` (partition run 7): 22 checks pass, and gate simulation, the RTL comparison, IR drop, setup and hold (by at most 19 ps), a port buffer, a port driver and the record fail. Each miss stands in `signoff/pending` with its figure, and a scripted ECO stage on the routed database (`make part-eco`) addresses the timing and port buffer misses. The top is placed and clocked (top run 7) and is being routed. It has no whole sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
 
-Figures are from the runs named in the last column; `runs/runs.rst` lists every run. Bench, coverage and mutant figures come from `signoff` runs on commit 8c9459c (the CI run of that commit passed all 16 steps); placement figures come from partition run 4 and top run 5, whose top RTL is commit a732afd. Open misses stand in `signoff/pending`.
+Figures come from the runs named in the last column. `runs/runs.rst` lists every run, and `runs/clock_tree.rst` and `runs/signoff.rst` are the records of the clock trees and of the first sign-off run. Bench, coverage and mutant figures come from `signoff` runs on commit afe7bf6 and later.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ingress, both lanes, random addresses | at least 1.95 lines per cycle | 2.00 | bench `test=workload`, sign-off bench check |
 | One partition in and out | at least 0.95 lines per cycle | 1.00 | bench `test=workload` |
-| Hazard verdict latency without contention | at most 8 cycles | 6 in the workload; 7 to 9 in three cases listed as F-6 in the design review | bench `test=workload` |
-| Bench runs on RTL | all pass | 11 of 11 | `signoff run --only design,bench`, both levels |
+| Hazard verdict latency without contention | at most 8 cycles | 6 in the workload, 7 at most (a read in the cycle of the return that frees the last read table entry) | bench, every read without contention checked |
+| Bench runs on RTL | all pass | 11 of 11 | `signoff run --only bench`, both levels |
 | Coverage (lines, branches) | 90% each | 100%, 99.6% | `signoff run signoff/kwb_top.toml --only coverage` |
-| Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only mutants` |
-| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_part.toml --only mutants` |
+| Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only mutants` |
+| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_part.toml` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
-| Partition placed WNS at SS (ideal clocks) | -47 ps or better | -4.8 ps | `runs/placement.rst`, partition run 4 |
-| Top placed WNS at SS (ideal clocks) | -47 ps or better | +12.6 ps | `runs/placement.rst`, top run 5 |
-| Partition starting utilization | 56% | 56% (57.2% placed) | `runs/placement.rst`, partition run 4 |
-| SLVT share of cells | at most 28% | 13.2% partition, 5.6% top (placed) | `make check-vt` on placed databases |
-| Cells at synthesis | partition estimate 24,000, top 13,000 | 28,841 and 33,189 | ORFS synthesis reports, `runs/runs.rst` |
-| Setup and hold at SS and FF, skew, insertion delay, IR drop, DRC, LVS | as in `signoff/*.limits.toml` | not measured yet | needs the routed layout |
+| Partition setup at SS, hold at FF, both modes | 0 ps or better | -19.3 ps setup, -8.9 ps hold (4 hold endpoints) | sign-off, partition run 7 |
+| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 180 to 238 ps, 58 ps (routed, SS) | `scripts/checks/clock_report.sh`, partition run 7 |
+| Top clock: all core sinks of both levels | 380 to 480 ps, skew 100 ps | 395 to 461 ps, 66 ps (placement estimate, trial top) | `runs/clock_tree.rst` |
+| Partition pin arrival | 230 ps within 10 ps | 230.3 to 231.3 ps (estimate, top run 7) | top clock trunk report |
+| Hold buffers | under 10% of cell area | 5.5% partition (routed) | `make check-hold-buffers`, partition run 7 |
+| SLVT share of cells | at most 28% | 8.5% partition (routed) | `make check-vt`, partition run 7 |
+| Static IR drop | 0.8% partition, 1.2% top | 0.93% VDD, 0.95% VSS partition | sign-off, partition run 7 |
+| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 7 |
+| Partition power at SS | (estimate) | 47.7 mW, 37.0 mW of it the macros at 1.5 mW each | sign-off, partition run 7 |
+| Cells at synthesis | partition estimate 24,000, top 13,000 | 29,082 and about 33,000 | sign-off size check, ORFS synthesis |
+| Top setup, hold, IR drop, DRC, LVS | as in `signoff/kwb_top.limits.toml` | not measured yet | needs the routed top |
 
 ## Using it
 
@@ -35,7 +40,9 @@ The test command, which `.ci/run` calls:
 
 It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, and the project's own checks with their bad inputs. It takes about 20 minutes on 15 cores.
 
-Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), `make part-synth part-floorplan part-place`, `make top-synth top-floorplan top-place`, `make part-abstract`, `make check-own` and the single checks in `scripts/checks.mk`, `make picture ODB=... PNG=...`.
+Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make picture ODB=... PNG=...`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (the partition, its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition and then the top, and runs the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing). It takes hours and is not part of CI.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and rumur for the models. `scripts/install.sh` stops the build when one is missing.
 
