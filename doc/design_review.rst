@@ -137,3 +137,23 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
      - moderate
      - An unused grant stays open for the next cycle, and an entry whose return is on the port is counted free one cycle early. Each case now takes 6 cycles, and a read presented in the cycle of the return that frees the last entry takes 7.
      - ``test=hazard``, ``test=partial`` and ``test=workload`` (every read without contention checked against 8 cycles, reads outside the cases against 6)
+   * - F-7
+     - The macros stood on the row grid but off the M4 tracks, so the router found no path to some of their pins (``DRT-0255``).
+     - serious
+     - Every macro origin lies on a multiple of 0.432 um in x and 2.16 um in y.
+     - partition run 7, detailed route with no violation
+   * - F-8
+     - The tree builder finds no path to the sinks of the generated ``clk_reg`` and delayed the divider's gate by 250 ps, so the register block was clocked 250 ps after the core.
+     - serious
+     - The generated clock is taken out while the tree is built and the SDC is read again after it.
+     - clock tree record, top trial
+   * - F-9
+     - The builder's tree of the top spread its sinks over 165 ps against the 100 ps allowed over the design.
+     - serious
+     - The attach step moves displaced tree buffers back, splits long tree nets, gives each macro pin its own leaf buffer and delays early branches to a floor. 66 ps at placement.
+     - clock tree record; routed figure pending (top run 7)
+   * - F-10
+     - Immediate assertions of the top's RTL fired in gate simulation from a random start before reset had acted.
+     - moderate
+     - The assertions start once reset has been seen.
+     - sign-off gate simulation, partition run 7 (rerun pending)
