@@ -28,10 +28,11 @@ sdc = ["flow/kwb_part/shift.sdc"]
 # PARTITION PORT BUDGETS
 # Every port faces a top register within 40 um; the derivation is in the
 # specification, section Partition budgets.
-# The top's clock trunk drives the clock pin with a BUFx16f.
+# The top's clock trunk drives the clock pin. Its BUFx16f is over the
+# mid-size bound of port drivers, so the budgets take a BUFx8.
 [[timing.port]]
 name = ["clk"]
-driver = "BUFx16f_ASAP7_75t_SL"
+driver = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

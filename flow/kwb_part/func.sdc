@@ -52,7 +52,7 @@ set_load 8 [all_outputs]
 if {![info exists ::kwb_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
   # The top's tree drives the clock pin.
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 
 # PORT BUDGETS

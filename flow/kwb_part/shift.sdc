@@ -45,7 +45,9 @@ foreach port [all_outputs] {
 }
 set_load 8 [all_outputs]
 if {![info exists ::kwb_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  # The top's tree drives the clock pin.
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports clk]
 }
 
 # PORT BUDGETS
