@@ -69,11 +69,32 @@ repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 
-# Wires of every net whose pins moved are routed anew.
-set moved 0
+# Wires of every net whose pins moved are routed anew, and those of the
+# cells beside them: a first try stopped in detailed routing on an untouched
+# flop next to a moved cell (DRT-1231, a pin without access point).
+set margin [ord::microns_to_dbu 2.0]
+set moved_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend moved_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  foreach moved_box $moved_boxes {
+    lassign $moved_box x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
