@@ -91,6 +91,15 @@ The attach step now moves such buffers back inside the box of their nets, splits
 
 ``-balance_levels``, a tree without net repair, macro buffers two levels up and a floor per leaf (1,555 cells for the same window) were tried and did not help.
 
+In top run 7 (the RTL of commit 998e30b with the views of partition run 7) the same step split 19 tree nets and, in six rounds, brought the top's sinks from 299.8 to 445.3 ps to 411.8 to 456.0 ps (with the 5% late derate, as the flow reads them). The partition pins came to 230.3 to 231.3 ps, and hold repair after the tree inserted 188 cells.
+
+::
+
+   clock nets split: 19
+   clock floor round 0: sinks from 299.8 to 445.3 ps, 54 branches delayed
+   clock floor round 5: sinks from 411.8 to 456.0 ps, 32 branches delayed
+   partition pin u_part0/clk: 231.3 ps
+
 Not checked here
 ----------------
 
