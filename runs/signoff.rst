@@ -53,7 +53,7 @@ Causes and what followed:
 - Setup: the retire compare of a read return into the write-after-read masks, the worst path since placement, lost 20 ps to the routed wires. Hold: two write data pins of a macro, 6 and 9 ps short. The ECO stage (``flow/scripts/eco.tcl``) repairs both on the routed database with the flow's extraction at both corners, where the session read the same slacks as sign-off (-19.3 and -6.2 ps). It resized 16 cells, cloned one and added 8 hold cells, and is being routed.
 - Port buffers: the scan stitch joins each scan input straight to its first flop. The ECO stage puts a ``BUFx2`` after each scan input.
 - Driver: the partition SDC drove the clock pin with ``BUFx16f``, as the top's trunk does. Sign-off takes no port driver above drive 8, so the SDC of both modes and the budgets now give the clock pin a ``BUFx8``.
-- Gate simulation: the immediate assertions of the top's RTL were checked from a random start before reset had acted. They now start once reset has been seen (a simulation-only flag that synthesis removes). The bench passes on RTL with the change. It has not yet been rerun on a layout.
+- Gate simulation: the immediate assertions of the top's RTL were checked from a random start before reset had acted. They now start once reset has been seen (a simulation-only flag that synthesis removes). The bench passes on RTL with the change, and ``signoff run signoff/kwb_part.toml --only gatesim`` on the layout of run 7 then passed all 22 runs (synthesized and final netlists, three random starts and all ones).
 - RTL comparison: 2,235 registers of the RTL (packed arrays such as ``u_bank_queues.count``) find no partner by name in the netlist, so their start states are not matched in the random runs. The comparison of the synthesized and final netlists passes. Not resolved.
 - IR drop: the drop peaks at the west column's middle macro, which the M6 pins feed only through M5 straps at 2.16 um over the macro. A denser grid over the macro column needs a new floorplan of the partition and was not made.
 
