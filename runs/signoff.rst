@@ -50,7 +50,13 @@ Sign-off run
 
 Causes and what followed:
 
-- Setup: the retire compare of a read return into the write-after-read masks, the worst path since placement, lost 20 ps to the routed wires. Hold: two write data pins of a macro, 6 and 9 ps short. The ECO stage (``flow/scripts/eco.tcl``) repairs both on the routed database with the flow's extraction at both corners, where the session read the same slacks as sign-off (-19.3 and -6.2 ps). It resized 16 cells, cloned one and added 8 hold cells, and is being routed.
+- Setup: the retire compare of a read return into the write-after-read masks, the worst path since placement, lost 20 ps to the routed wires. Hold: two write data pins of a macro, 6 and 9 ps short. The ECO stage (``flow/scripts/eco.tcl``) repairs both on the routed database with the flow's extraction at both corners, where the session read the same slacks as sign-off (-19.3 and -6.2 ps). It resized 16 cells, cloned one and added 8 hold cells, and the session read +6.2 ps setup and +5.0 ps hold before routing. Its detailed routing stopped twice on the same pin:
+
+  ::
+
+     [ERROR DRT-1231] Pin u_bank_queues.g_fetch\[9\].be\[22\]$_DFF_P_/D does not have access point
+
+  The second try also routed anew the wires of every cell within 2 um of a moved cell (912 nets) and reached 600 violations in its second pass before it stopped. The cause at that flop was not found in this session, so the ECO has no routed result yet.
 - Port buffers: the scan stitch joins each scan input straight to its first flop. The ECO stage puts a ``BUFx2`` after each scan input.
 - Driver: the partition SDC drove the clock pin with ``BUFx16f``, as the top's trunk does. Sign-off takes no port driver above drive 8, so the SDC of both modes and the budgets now give the clock pin a ``BUFx8``.
 - Gate simulation: the immediate assertions of the top's RTL were checked from a random start before reset had acted. They now start once reset has been seen (a simulation-only flag that synthesis removes). The bench passes on RTL with the change, and ``signoff run signoff/kwb_part.toml --only gatesim`` on the layout of run 7 then passed all 22 runs (synthesized and final netlists, three random starts and all ones).
