@@ -57,6 +57,7 @@ Causes and what followed:
      [ERROR DRT-1231] Pin u_bank_queues.g_fetch\[9\].be\[22\]$_DFF_P_/D does not have access point
 
   The second try also routed anew the wires of every cell within 2 um of a moved cell (912 nets) and reached 600 violations in its second pass before it stopped. The cause at that flop was not found in this session, so the ECO has no routed result yet.
+
 - Port buffers: the scan stitch joins each scan input straight to its first flop. The ECO stage puts a ``BUFx2`` after each scan input.
 - Driver: the partition SDC drove the clock pin with ``BUFx16f``, as the top's trunk does. Sign-off takes no port driver above drive 8, so the SDC of both modes and the budgets now give the clock pin a ``BUFx8``.
 - Gate simulation: the immediate assertions of the top's RTL were checked from a random start before reset had acted. They now start once reset has been seen (a simulation-only flag that synthesis removes). The bench passes on RTL with the change, and ``signoff run signoff/kwb_part.toml --only gatesim`` on the layout of run 7 then passed all 22 runs (synthesized and final netlists, three random starts and all ones).
