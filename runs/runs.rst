@@ -149,10 +149,10 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
    * - top 7
      - top
      - 998e30b and the views of part 7
-     - global route (running)
+     - global route, stopped by hand after 1 h 50 min of congestion passes (the router kept taking non-default rules off clock nets and starting the passes again)
      - not read
      - not read
      - not read
-     - running
+     - not reported
      - not run
      - not read

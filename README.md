@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Routed partition kwb_part (partition run 7): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off.** The partition is routed, has its GDS and views, and has had a whole `signoff run` (partition run 7): 22 checks pass, and gate simulation, the RTL comparison, IR drop, setup and hold (by at most 19 ps), a port buffer, a port driver and the record fail. Gate simulation and the port driver pass since (fixes of commits 99bc20f and 4b68f36; gate simulation rerun on the same layout). Each miss stands in `signoff/pending` with its figure, and a scripted ECO stage on the routed database (`make part-eco`) repairs the timing and port buffer misses in its session but has not routed yet (it stops on `DRT-1231` at one flop's pin). The top is placed and clocked (top run 7) and is being routed. It has no whole sign-off run yet. The RTL is not frozen.
+**Status: not signed off.** The partition is routed, has its GDS and views, and has had a whole `signoff run` (partition run 7): 22 checks pass, and gate simulation, the RTL comparison, IR drop, setup and hold (by at most 19 ps), a port buffer, a port driver and the record fail. Gate simulation and the port driver pass since (fixes of commits 99bc20f and 4b68f36; gate simulation rerun on the same layout). Each miss stands in `signoff/pending` with its figure, and a scripted ECO stage on the routed database (`make part-eco`) repairs the timing and port buffer misses in its session but has not routed yet (it stops on `DRT-1231` at one flop's pin). The top is placed and clocked (top run 7), but its global routing did not converge within the session and was stopped, so the top has no routed database and no sign-off run yet. The RTL is not frozen.
 
 ## Targets and results
 
