@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "nets with moved pins: $moved"
+puts "nets routed anew: $moved"
 global_route -end_incremental
 write_db $target/5_eco_placed.odb
 detailed_route -output_drc $target/5_route_drc.rpt \

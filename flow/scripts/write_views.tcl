@@ -30,7 +30,7 @@ write_timing_model -library_name kwb_part_$corner -cell_name kwb_part $views/kwb
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/kwb_part_occupied.lef
   write_abstract_lef -bloat_factor 1 $views/kwb_part_shapes.lef
-  source $::env(KWB_SCRIPTS)/abstract_pins.tcl
+  source $::env(KWB_SCRIPTS)/abstract_hybrid.tcl
   kwb_hybrid_abstract $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef $views/kwb_part.lef {M6}
   file delete $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef
 }
