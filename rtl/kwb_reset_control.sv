@@ -109,8 +109,6 @@ module kwb_reset_control (
 
   assign register_ready = register_edges_q[1];
 
-  // The AXI ready and valid gates are timed as two-cycle paths from this flop, which holds
-  // only if it rises at a clk_reg edge.
   // A simulation from a random state would trip the checks before reset
   // acts, so they start once reset has been seen.
   logic checks_on;
@@ -120,6 +118,8 @@ module kwb_reset_control (
       checks_on <= 1'b1;
   end
 
+  // The AXI ready and valid gates are timed as two-cycle paths from this flop, which holds
+  // only if it rises at a clk_reg edge.
   always_ff @(posedge clk) begin
     if (checks_on && !register_edges_q[1] && register_edges_next[1])
       ready_rises_at_register_edge: assert (phase_q);
