@@ -17,7 +17,7 @@ KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/$(KWB_VARIANT)
 KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/$(KWB_VARIANT)
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-eco part-abstract part-clean \
-        top-synth top-floorplan top-place top-cts top-route top-finish top-all top-clean ci-part-place ci-top-synth \
+        top-synth top-floorplan top-place top-cts top-route top-grt top-droute top-finish top-all top-clean ci-part-place ci-top-synth \
         check-floorplan-case
 
 # ORFS rebuilds a stage when its inputs change, not when config.mk does:
@@ -71,19 +71,33 @@ part-abstract-%:
 # stage of its own, which writes the variant eco. The files that later checks
 # read from the base variant go with it.
 KWB_ECO_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/eco
+KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_PART_RESULTS) \
+  KWB_ECO_TARGET=$(KWB_ECO_RESULTS) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# Detailed routing is tried up to three times: a try that stops on a pin
+# without access point (DRT-1231) names it for the next.
 part-eco:
 	mkdir -p $(KWB_ECO_RESULTS)
 	cp $(KWB_PART_RESULTS)/1_2_yosys.v $(KWB_PART_RESULTS)/1_synth.sdc $(KWB_PART_RESULTS)/scan_chains.txt \
 	  $(KWB_PART_RESULTS)/2_floorplan.odb $(KWB_PART_RESULTS)/3_place.odb $(KWB_ECO_RESULTS)/
 	slow="$$($(KWB_ORFS_PART) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	fast="$$($(KWB_ORFS_PART) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
-	fill="$$($(KWB_ORFS_PART) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
-	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" KWB_FILL_CELLS="$$fill" KWB_DONT_USE='$(KWB_DONT_USE)' \
-	  KWB_ECO_SOURCE=$(KWB_PART_RESULTS) KWB_ECO_TARGET=$(KWB_ECO_RESULTS) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
-	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" $(KWB_ECO_ENV) \
 	  openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco.tcl \
 	  > $(KWB_WORK)/part_eco.log 2>&1
+	fill="$$($(KWB_ORFS_PART) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
+	pins=""; \
+	for try in 1 2 3; do \
+	  log=$(KWB_WORK)/part_eco_route_$$try.log; \
+	  KWB_FILL_CELLS="$$fill" KWB_ECO_FREE_PINS="$$pins" $(KWB_ECO_ENV) \
+	    openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco_route.tcl \
+	    > $$log 2>&1 && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then echo "ECO routing failed, see $$log"; exit 1; fi; \
+	  echo "ECO routing try $$try stopped at $$pin"; \
+	  pins="$$pins $$pin"; \
+	done
 	$(KWB_ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
 
 # TOP
@@ -97,6 +111,11 @@ top-cts:
 	$(KWB_ORFS_TOP) do-cts
 top-route:
 	$(KWB_ORFS_TOP) do-route
+# Global routing alone, to judge the overflow, then the rest of routing.
+top-grt:
+	$(KWB_ORFS_TOP) do-grt
+top-droute:
+	$(KWB_ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top-finish:
 	$(KWB_ORFS_TOP) do-finish do-gds
 top-all:

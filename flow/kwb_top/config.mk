@@ -55,3 +55,4 @@ export KWB_MACRO_PIN_BUFFERS = 1
 # the run ends and its misses can be counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 12
+export PRE_GLOBAL_ROUTE_TCL = $(KWB_ROOT)/flow/kwb_top/pre_grt.tcl

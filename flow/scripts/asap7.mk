@@ -17,6 +17,7 @@ export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_SCRIPT = $(KWB_SCRIPTS)/synth_scan.tcl
+export SYNTH_CANONICALIZE_TCL = $(KWB_SCRIPTS)/canonicalize.tcl
 
 # STAGES
 export LAYER_PARASITICS_FILE = $(KWB_SCRIPTS)/stage_setup.tcl

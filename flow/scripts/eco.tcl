@@ -31,10 +31,16 @@ set_global_routing_layer_adjustment M6 0.8
 remove_fillers
 global_route -start_incremental
 
+# CELLS BEFORE THE ECO
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 # SCAN INPUTS
 # The stitch joins each scan input straight to its first flop. A buffer
 # between them keeps the port off the logic.
-set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set scan_index 0
 foreach bterm [$block getBTerms] {
@@ -60,60 +66,76 @@ foreach bterm [$block getBTerms] {
 puts "scan inputs buffered: $scan_index"
 
 # TIMING REPAIR
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
+# Hold takes a larger margin, since a partition's hold reads a few ps worse in
+# flat timing than alone.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
-check_placement -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
-# Wires of every net whose pins moved are routed anew, and those of the
-# cells beside them: a first try stopped in detailed routing on an untouched
-# flop next to a moved cell (DRT-1231, a pin without access point).
-set margin [ord::microns_to_dbu 2.0]
-set moved_boxes {}
+# LEGALIZATION
+# Only new and resized cells move: every other cell is locked while the
+# placer legalizes, so that routed nets keep their pins.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] location master
+  if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS ROUTED ANEW
+# Wires of every net on a new, resized or moved cell are routed anew, and
+# those of the cells beside them, whose pin access the change can take away.
+set margin [ord::microns_to_dbu 2.0]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+puts "cells new, resized or moved: [llength $changed_boxes]"
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  lappend moved_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set moved 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
   set near 0
-  foreach moved_box $moved_boxes {
-    lassign $moved_box x0 y0 x1 y1
+  foreach changed_box $changed_boxes {
+    lassign $changed_box x0 y0 x1 y1
     if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       set near 1
       break
     }
   }
-  if {!$near || [[$inst getMaster] isBlock]} {
+  if {!$near} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr moved
+      incr rerouted
     }
   }
 }
-puts "nets routed anew: $moved"
+puts "nets routed anew: $rerouted"
 global_route -end_incremental
 write_db $target/5_eco_placed.odb
-detailed_route -output_drc $target/5_route_drc.rpt \
-  -droute_end_iter 20 -verbose 1
-
-# FILL AND SUPPLIES
-filler_placement $::env(KWB_FILL_CELLS)
-global_connect
-write_db $target/6_1_fill.odb
-write_sdc -no_timestamp $target/6_1_fill.sdc
-file copy -force $target/6_1_fill.sdc $target/6_final.sdc
+write_sdc -no_timestamp $target/5_eco_placed.sdc

@@ -1,0 +1,13 @@
+# CLOCK NET RULES
+# Global routing takes the tree's double-spacing rule off one clock net at a
+# time under congestion and then starts its passes again (GRT-0273), which
+# kept the top in global routing for hours. The rules come off every net
+# before routing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "non-default rules taken off: $cleared nets"

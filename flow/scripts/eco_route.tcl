@@ -1,0 +1,36 @@
+read_db $::env(KWB_ECO_TARGET)/5_eco_placed.odb
+set block [ord::get_db_block]
+
+# PINS WITHOUT ACCESS
+# Detailed routing can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the ECO left alone. Each try names such pins, and
+# the wires of every net on their cells are routed anew in the next.
+set rerouted 0
+foreach pin [split [string trim $::env(KWB_ECO_FREE_PINS)]] {
+  if {$pin eq ""} {
+    continue
+  }
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    error "no cell for pin $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "nets routed anew for pins without access: $rerouted"
+
+# DETAILED ROUTING
+detailed_route -output_drc $::env(KWB_ECO_TARGET)/5_route_drc.rpt \
+  -droute_end_iter 20 -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(KWB_FILL_CELLS)
+global_connect
+write_db $::env(KWB_ECO_TARGET)/6_1_fill.odb
+file copy -force $::env(KWB_ECO_TARGET)/5_eco_placed.sdc $::env(KWB_ECO_TARGET)/6_1_fill.sdc
+file copy -force $::env(KWB_ECO_TARGET)/5_eco_placed.sdc $::env(KWB_ECO_TARGET)/6_final.sdc
