@@ -311,10 +311,10 @@ The outlines come from the first synthesis with ``LINES`` = 64 and must be deriv
      - 1.08 um inside the die
    * - die
      - 82.62 x 136.89 um
-     - 371 x 207 um (1.79 to 1)
+     - 400 x 220 um (1.82 to 1)
 
 - Partition: the first estimate's 72 x 120 um shape (height about 1.67 times the width) is kept and sized for 56% at the synthesized area. Macros stand in two columns flush with the west (``u_data0``, ``u_data1``, ``u_meta``, mirrored) and east (``u_data2``, ``u_data3``) core edges, pins facing the middle, with a 2 um halo (5 um on the pin side), origins on the M4 track grid. Line data enters on the north edge and drains on the south edge. The south edge carries 581 pins and the north edge 370, so pins alternate between M3 and M5, since one layer would need a pin every 0.14 um.
-- Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers and a 56 um north band. The north band was widened from the first estimate of 44 um because global routing of the first top placement overflowed there: the partitions block M1 to M6 over their area, and both lanes cross the north band toward all four steering queues. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
+- Top: four partitions in a row with 10 um channels, a 12 um south band for the south port registers, a 66 um north band and 19.8 um bands beside the row. The north band was widened from the first estimate of 44 um because global routing overflowed there: both lanes cross the north band toward all four steering queues, and the partitions leave only M6 and M7 to the top over their area. The ten landing macros stand upright in one row in the north band, lane 0 west and lane 1 east, in back-to-back pairs. The clock enters at the middle of the west edge.
 
 Sizes
 -----

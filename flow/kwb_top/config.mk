@@ -24,8 +24,8 @@ export KWB_IN_FLOW = 1
 
 # FLOORPLAN
 # Outline derived in the Kapuas-WB floorplan note.
-export DIE_AREA = 0 0 371 207
-export CORE_AREA = 1.08 1.08 369.92 205.92
+export DIE_AREA = 0 0 400 220
+export CORE_AREA = 1.08 1.08 398.92 218.92
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -49,10 +49,13 @@ export KWB_CLOCK_FLOOR = 440
 export KWB_MACRO_PIN_BUFFERS = 1
 
 # ROUTING
-# The top's global routing overflows (design review F-5). The first full pass
-# is routed however dirty: global routing keeps its overflow after ten
-# congestion passes, and detailed routing stops after twelve passes, so that
-# the run ends and its misses can be counted.
+# At 400 x 220 um a few gcells still overflow after ten congestion passes
+# (design review F-5). Global routing keeps them, and detailed routing stops
+# after twenty passes, so that the run ends and its misses can be counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 20
+# Repair after global routing is left out: its incremental routing allows no
+# overflow and stops the run (GRT-0232). Timing is repaired after the tree and
+# by an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(KWB_ROOT)/flow/kwb_top/pre_grt.tcl

@@ -73,7 +73,10 @@ repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
 # Only new and resized cells move: every other cell is locked while the
-# placer legalizes, so that routed nets keep their pins.
+# placer legalizes, so that routed nets keep their pins. A delay cell one
+# site beside a scan flop left the flop's D pin without an access point
+# (DRT-1231), so delay cells keep two sites free on each side.
+set_placement_padding -masters HB*xp67_ASAP7_75t_L -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -90,12 +93,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set_placement_padding -masters HB*xp67_ASAP7_75t_L -left 0 -right 0
 check_placement -verbose
 
 # NETS ROUTED ANEW
 # Wires of every net on a new, resized or moved cell are routed anew, and
-# those of the cells beside them, whose pin access the change can take away.
-set margin [ord::microns_to_dbu 2.0]
+# those of the cells that abut them, whose pin access the change can take
+# away.
+set margin [ord::microns_to_dbu 0.3]
 set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
