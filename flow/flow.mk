@@ -109,17 +109,20 @@ top-place:
 	$(KWB_ORFS_TOP) place
 top-cts:
 	$(KWB_ORFS_TOP) do-cts
-top-route:
-	$(KWB_ORFS_TOP) do-route
+top-route: top-grt top-droute
 # Global routing alone, to judge the overflow, then the rest of routing.
 top-grt:
-	$(KWB_ORFS_TOP) do-grt
+	rm -f $(KWB_TOP_RESULTS)/5_1_grt.odb
+	$(KWB_ORFS_TOP) run RUN_SCRIPT=$(KWB_FLOW_ROOT)/flow/kwb_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $(KWB_TOP_RESULTS)/5_1_grt.odb
 top-droute:
 	$(KWB_ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 top-finish:
 	$(KWB_ORFS_TOP) do-finish do-gds
+# From the RTL to the GDS. Global routing is the top's own step.
 top-all:
-	$(KWB_ORFS_TOP) finish
+	$(KWB_ORFS_TOP) cts
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-route top-finish
 top-clean:
 	$(KWB_ORFS_TOP) clean_all
 

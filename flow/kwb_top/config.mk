@@ -58,4 +58,3 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # overflow and stops the run (GRT-0232). Timing is repaired after the tree and
 # by an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(KWB_ROOT)/flow/kwb_top/pre_grt.tcl
