@@ -130,8 +130,8 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
    * - F-5
      - Global routing of the top overflowed in the north band and over the partitions, whose views block M1 to M6.
      - serious
-     - Open. The north band is 56 um (16,504 overflows left); keeping partition signals below M6 is the next step.
-     - top global route, runs 3 and 4
+     - The partition's abstract opens M6 over its area, and the die is 400 x 220 um (66 um north band, bands beside the row). 166 gcells overflow after ten passes; the top's own global routing step allows them.
+     - top global route, runs 3, 4, 6 and 8 (``runs/top_route.rst``)
    * - F-6
      - A read could take 7 to 9 cycles to its verdict with no older request to its partition waiting in the block: when it took the last free read table entry, and when it followed another read by two cycles. The partition's one-cycle-ahead ``rq_ready`` assumed that every grant was used, and a retiring entry was counted free only after the return had been registered.
      - moderate

@@ -11,6 +11,9 @@ export ADDITIONAL_LEFS += $(wildcard $(KWB_PART_VIEWS)/kwb_part.lef)
 export KWB_BLOCK_SLOW_LIBS = $(wildcard $(KWB_PART_VIEWS)/kwb_part_slow.lib)
 export KWB_BLOCK_FAST_LIBS = $(wildcard $(KWB_PART_VIEWS)/kwb_part_fast.lib)
 export ADDITIONAL_LIBS += $(KWB_BLOCK_SLOW_LIBS)
+# The top's GDS takes the routed partition's layout.
+KWB_PART_VARIANT ?= base
+export ADDITIONAL_GDS += $(wildcard $(WORK_HOME)/results/asap7/kwb_part/$(KWB_PART_VARIANT)/6_final.gds)
 export SYNTH_BLACKBOXES = kwb_part
 
 # SOURCES
@@ -50,10 +53,11 @@ export KWB_MACRO_PIN_BUFFERS = 1
 
 # ROUTING
 # At 400 x 220 um a few gcells still overflow after ten congestion passes
-# (design review F-5). Global routing keeps them, and detailed routing stops
-# after twenty passes, so that the run ends and its misses can be counted.
+# (design review F-5). Global routing keeps them. Detailed routing took over
+# 20 minutes a pass on 10 threads with 16,535 violations after the first, so
+# this first full pass stops after three, and its misses are counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 3
 # Repair after global routing is left out: its incremental routing allows no
 # overflow and stops the run (GRT-0232). Timing is repaired after the tree and
 # by an ECO on the routed database.

@@ -1,0 +1,54 @@
+Top routing
+===========
+
+Top run 7 (371 x 207 um) was stopped after 1 h 50 min in global routing. The router had left congestion after its ten passes, and each time it took the double-spacing rule off one clock net it started the passes again::
+
+    [INFO GRT-0102] Start extra iteration 9/10
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_lane\[0\].u_fifo.line_clk
+    [INFO GRT-0102] Start extra iteration 1/10
+
+We took two things from that run.
+
+- The tree's rules (67 nets in top run 8) now come off before global routing (``flow/kwb_top/pre_grt.tcl``), so that the passes run once.
+- The congestion lies in the strip between the partitions' north edge and the landing macro row. Nets with all pins in the north band carry 330,000 um of horizontal wire by half-perimeter, 200,000 um of it in the 20 um between y = 150 and 170 um (own count on the placed database of top run 7). The horizontal tracks of M2, M4 and M6 over a 20 um strip of the die's width come to about 330,000 um after the router's derating, so that strip was full before any detour.
+
+Outline
+-------
+
+Two outlines near 2:1 were placed, clocked and routed globally side by side (six threads each), from the same netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - North band
+     - Bands beside the row
+     - Partition clock pins
+     - Global routing
+   * - 371 x 207 um (top run 6)
+     - 54 um
+     - 5 um
+     - 230.3 to 231.3 ps (run 7)
+     - 692 gcells after 25 passes
+   * - 400 x 220 um (top run 8)
+     - 66 um
+     - 19.8 um
+     - 234.3 to 235.3 ps
+     - 166 gcells after 10 passes (M7 86, M4 47, M6 18)
+   * - 420 x 212 um
+     - 59 um
+     - 29.7 um
+     - 239.6 to 240.6 ps
+     - stopped in its passes once the first had ended
+
+The 420 um outline lengthened the clock trunk until one partition pin missed the 230 ps target by 0.6 ps beyond its 10 ps, and its routing passes had not ended when the 400 um outline was done. We kept 400 x 220 um (1.82 to 1).
+
+Global routing
+--------------
+
+ORFS routes again after its repairs without allowing overflow, so the stock step stopped on the 166 gcells twice::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The top now has a global routing step of its own (``flow/kwb_top/global_route.tcl``), which routes once and allows the overflow. With global routing parasitics the worst setup slack was -108.7 ps (TNS -20.9 ns, 980 endpoints) and the worst hold slack -33.9 ps. The worst path runs from a lane FIFO's occupancy register to the read steering's entry match, launched 58 ps later than it is captured, through three placement buffers on a long wire. Repair at this stage did not converge in time: repair_design had not ended after 15 minutes, and repair_timing moved the worst slack from -108.7 to -87.1 ps in 20 minutes before we stopped it. Detailed routing started from the unrepaired database, so these misses go on to sign-off.
