@@ -30,7 +30,7 @@ Size
      - 82.62 x 136.89 um, a 1.08 um ring around the core
 
 
-The first estimate of 72 x 120 um was made at 24,000 cells. We kept its shape (height about 1.67 times the width) and sized the core for 56% at the synthesized area. The height must also hold the west macro column (84 um) with at least 14 um of rows above and below it, which any height over 112 um does. The first synthesis of the partition gave 36,188 cells and 4,967 um2, which set an outline of 86.4 x 142.56 um; the RTL has since shrunk by a fifth, and the outline was derived again. It must be derived again at RTL freeze.
+The first estimate of 72 x 120 um was made at 24,000 cells. We kept its shape (height about 1.67 times the width) and sized the core for 56% at the synthesized area. The height must also hold the west macro column (84 um) with at least 14 um of rows above and below it, which any height over 112 um does. The first synthesis of the partition gave 36,188 cells and 4,967 um2, which set an outline of 86.4 x 142.56 um; the RTL has since shrunk by a fifth, and the outline was derived again. At RTL freeze (commit 8589959) the synthesized area fills the core to 56.7% at the floorplan, within a point of the target, so the outline stands.
 
 Macros
 ~~~~~~

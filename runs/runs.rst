@@ -156,3 +156,23 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - not reported
      - not run
      - not read
+   * - part 7 ECO
+     - partition
+     - 998e30b
+     - ECO detailed route, stopped four times (``DRT-1231`` at one flop's D pin, ``runs/part_eco.rst``)
+     - +6.2 ps in the ECO session (flow extraction)
+     - not read
+     - met in the ECO session
+     - not run
+     - not reached
+     - 125 cells changed
+   * - top 8
+     - top
+     - 8589959, arrays mapped word by word (207cc7b)
+     - routed (three detailed passes), GDS, sign-off (``runs/top_route.rst``)
+     - -108.7 ps at global route (no repair there)
+     - -20.9 ns, 980 endpoints
+     - -33.9 ps at global route
+     - 166 gcells after ten passes
+     - 179 router violations
+     - 6,273 um2 of top cells placed, 62.2% with partitions and macros, 400 x 220 um

@@ -4,11 +4,11 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Routed partition kwb_part (partition run 7): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off.** The partition is routed, has its GDS and views, and has had a whole `signoff run` (partition run 7): 22 checks pass, and gate simulation, the RTL comparison, IR drop, setup and hold (by at most 19 ps), a port buffer, a port driver and the record fail. Gate simulation and the port driver pass since (fixes of commits 99bc20f and 4b68f36; gate simulation rerun on the same layout). Each miss stands in `signoff/pending` with its figure, and a scripted ECO stage on the routed database (`make part-eco`) repairs the timing and port buffer misses in its session but has not routed yet (it stops on `DRT-1231` at one flop's pin). The top is placed and clocked (top run 7), but its global routing did not converge within the session and was stopped, so the top has no routed database and no sign-off run yet. The RTL is not frozen.
+**Status: not signed off. RTL frozen at commit 8589959.** Both levels are routed and have their GDS. The partition has had a whole `signoff run` (partition run 7): 22 checks pass, and setup and hold (by at most 19 ps), IR drop, the RTL comparison, a port buffer and the record fail, each listed in `signoff/pending`. A scripted ECO stage (`make part-eco`) repairs its timing in its own session but has not routed yet (`DRT-1231` at one flop's pin, `runs/part_eco.rst`). The top (top run 8, 400 x 220 um) is routed in three detailed passes with 179 router violations left, after global routing with 166 overflowing gcells and without timing repair, so it misses setup (-108.7 ps at global route) and hold; its whole sign-off run is recorded in `runs/signoff.rst` once it ends. The own checks on the final layouts pass for Vt mix, utilization and the partition's scan shift, and fail for the clock window (partition pins at 251 to 255 ps routed), the top's hold cell share (13.8%) and the four-state check.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `runs/runs.rst` lists every run, and `runs/clock_tree.rst` and `runs/signoff.rst` are the records of the clock trees and of the first sign-off run. Bench, coverage and mutant figures come from `signoff` runs on commit afe7bf6 and later.
+Figures come from the runs named in the last column. `runs/runs.rst` lists every run, and `runs/clock_tree.rst`, `runs/top_route.rst`, `runs/part_eco.rst` and `runs/signoff.rst` are the records of the clock trees and of the first sign-off run. Bench, coverage and mutant figures come from `signoff` runs on commit afe7bf6 and later.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,16 +21,20 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_part.toml` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
 | Partition setup at SS, hold at FF, both modes | 0 ps or better | -19.3 ps setup, -8.9 ps hold (4 hold endpoints) | sign-off, partition run 7 |
-| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 180 to 238 ps, 58 ps (routed, SS) | `scripts/checks/clock_report.sh`, partition run 7 |
-| Top clock: all core sinks of both levels | 380 to 480 ps, skew 100 ps | 395 to 461 ps, 66 ps (placement estimate, trial top) | `runs/clock_tree.rst` |
-| Partition pin arrival | 230 ps within 10 ps | 230.3 to 231.3 ps (estimate, top run 7) | top clock trunk report |
-| Hold buffers | under 10% of cell area | 5.5% partition (routed) | `make check-hold-buffers`, partition run 7 |
-| SLVT share of cells | at most 28% | 8.5% partition (routed) | `make check-vt`, partition run 7 |
+| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | up to 243.3 ps (four sinks over), skew 58 ps (routed, SS, pin driven by BUFx8) | `scripts/checks/clock_report.sh`, partition run 7 |
+| Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 408.5 to 467.9 ps, 59.4 ps (SS) | `scripts/checks/clock_report.sh` on the tree of top run 8 |
+| Partition pin arrival | 230 ps within 10 ps | 251.3 to 254.5 ps (routed, SS); 223.7 to 224.6 ps in the placement estimate | `scripts/checks/clock_report.sh`, top run 8 |
+| Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 369.7 to 497.8 ps, skew 128.1 ps (SS), 105.9 ps (FF) | `scripts/checks/clock_report.sh`, top run 8 |
+| Hold buffers | under 10% of cell area | 5.5% partition, 13.8% top, 7.6% whole design (routed) | `make check-hold-buffers`, partition run 7 and top run 8 |
+| SLVT share of cells | at most 28% | 8.5% partition, 4.6% top, 7.4% whole design (routed) | `make check-vt`, partition run 7 and top run 8 |
 | Static IR drop | 0.8% partition, 1.2% top | 0.93% VDD, 0.95% VSS partition | sign-off, partition run 7 |
 | Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 7 |
 | Partition power at SS | (estimate) | 47.7 mW, 37.0 mW of it the macros at 1.5 mW each | sign-off, partition run 7 |
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 29,082 and about 33,000 | sign-off size check, ORFS synthesis |
-| Top setup, hold, IR drop, DRC, LVS | as in `signoff/kwb_top.limits.toml` | not measured yet | needs the routed top |
+| Top global routing | no overflow | 166 gcells after ten passes | top run 8 |
+| Top setup at SS, hold at FF | 0 ps or better | -108.7 ps, -33.9 ps (global routing parasitics, no repair there) | top run 8 |
+| Top routing | no violation | 179 router violations after three passes | top run 8 |
+| RTL against the top's final netlist | equal | 6 of 6 items pass | sign-off rtl check, top run 8 |
 
 ## Using it
 
