@@ -65,3 +65,39 @@ Causes and what followed:
 - IR drop: the drop peaks at the west column's middle macro, which the M6 pins feed only through M5 straps at 2.16 um over the macro. A denser grid over the macro column needs a new floorplan of the partition and was not made.
 
 Not run or not checked: the ECO stage's sign-off run, the partition's views after it, the FF corner of the clock report with the top, and the top's sign-off.
+
+Top run 8
+---------
+
+The top of top run 8 (400 x 220 um, RTL frozen at 8589959, arrays mapped word by word since 207cc7b) was routed in three detailed passes and taken through fill, extraction and GDS with the partition's layout (``runs/top_route.rst``). The whole ``signoff run signoff/kwb_top.toml`` on it took about 50 minutes on 12 cores, most of it in drc (46 minutes)::
+
+    SIGNOFF FAIL kwb_top (not signed off): 21 passed; failed: structure, routing, ir, drc, lvs, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl, equiv, gatesim, bench, coverage, mutants, crossings
+     - pass (rtl 6 of 6 items, the first pass of that check on either level)
+   * - slack
+     - setup -129.2 ps at SS (76 endpoints), hold -43.1 ps at SS and -38.9 ps at FF (1,997 endpoints at FF)
+   * - electrical
+     - 460 pins over the slew limit at SS, worst 562 ps; one scan input without a buffer
+   * - routing, lvs, drc
+     - 179 router violations, 19 shorts, 20 M4 markers
+   * - ir
+     - 10.46% VDD, 10.29% VSS at the lane 1 landing macros
+   * - structure
+     - 10 constant outputs and 31 unread inputs without an [[allow]] entry
+   * - power
+     - 286.5 mW at SS (estimate: typical-only macro views)
+
+Causes and what follows:
+
+- Timing and slew were not repaired after the tree: repair at global routing did not converge in the time left (``runs/top_route.rst``). A timing ECO on the routed top is next, with the hold cell share of 13.8% in mind.
+- The router violations remain because detailed routing stopped after three passes (24,878, 4,515, 3,619 and 179 violations after each).
+- The drop at the landing macros has not been analysed yet.
+- The rtl check now pairs every register. On the partition it failed because its final netlist predates the word-by-word mapping of arrays.
+
+Not run on the top: an ECO, a second sign-off run after fixes, and the four-state check's cause.
