@@ -100,4 +100,24 @@ Causes and what follows:
 - The drop at the landing macros has not been analysed yet.
 - The rtl check now pairs every register. On the partition it failed because its final netlist predates the word-by-word mapping of arrays.
 
+The own checks on the final layouts (``make check-final``, top run 8 with partition run 7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, extracted, both modes
+     - setup -129.2 ps (SS func), hold -43.1 ps (SS func), -38.9 ps (FF func), -27.0 ps (FF shift); fails also on 1,197 drivers without parasitics
+   * - clock window (routed, SS)
+     - partition pins 251.3 to 254.5 ps, sinks 369.7 to 497.8 ps, skew 128.1 ps
+   * - hold cells
+     - 13.8% of the top's cell area, 7.6% of the design's
+   * - Vt mix, utilization
+     - pass (SLVT 4.6% of the top's cells)
+   * - scan shift
+     - partition chains pass; the top's chains had not ended after 45 minutes
+   * - four-state reset
+     - 37 control outputs unknown for up to 694 cycles
+
 Not run on the top: an ECO, a second sign-off run after fixes, and the four-state check's cause.
