@@ -58,7 +58,3 @@ export KWB_MACRO_PIN_BUFFERS = 1
 # this first full pass stops after three, and its misses are counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 3
-# Repair after global routing is left out: its incremental routing allows no
-# overflow and stops the run (GRT-0232). Timing is repaired after the tree and
-# by an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1

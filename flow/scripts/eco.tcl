@@ -73,9 +73,9 @@ repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
 # Only new and resized cells move: every other cell is locked while the
-# placer legalizes, so that routed nets keep their pins. A delay cell one
-# site beside a scan flop left the flop's D pin without an access point
-# (DRT-1231), so delay cells keep two sites free on each side.
+# placer legalizes, so that routed nets keep their pins. The flop whose D pin
+# had no access point (DRT-1231) stood one site from a new delay cell, so
+# delay cells are padded by two sites, though that cell kept its place.
 set_placement_padding -masters HB*xp67_ASAP7_75t_L -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
