@@ -116,7 +116,7 @@ The own checks on the final layouts (``make check-final``, top run 8 with partit
    * - Vt mix, utilization
      - pass (SLVT 4.6% of the top's cells)
    * - scan shift
-     - partition chains pass; the top's chains had not ended after 45 minutes
+     - pass: the partition's 4 chains alone, and all 20 chains of the design (top chains of 2,345 to 2,346 flops) with a flush and a pattern, 4,724 shift edges, about 70 minutes in Icarus
    * - four-state reset
      - 37 control outputs unknown for up to 694 cycles
 

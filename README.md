@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Routed partition kwb_part (partition run 7): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off. RTL frozen at commit 8589959.** Both levels are routed and have their GDS. The partition has had a whole `signoff run` (partition run 7): 22 checks pass, and setup and hold (by at most 19 ps), IR drop, the RTL comparison, a port buffer and the record fail, each listed in `signoff/pending`. A scripted ECO stage (`make part-eco`) repairs its timing in its own session but has not routed yet (`DRT-1231` at one flop's pin, `runs/part_eco.rst`). The top (top run 8, 400 x 220 um) is routed in three detailed passes with 179 router violations left, after global routing with 166 overflowing gcells and without timing repair, and has had a whole `signoff run` (top run 8, `runs/signoff.rst`): 21 checks pass, among them rtl, equiv, gate simulation and crossings, and setup (-129 ps), hold (-43 ps), slew, IR drop (10.5% at the landing macros), routing, DRC, LVS, structure, levels and the record fail, each listed in `signoff/pending`. The own checks on the final layouts pass for Vt mix, utilization and the partition's scan shift, and fail for the clock window (partition pins at 251 to 255 ps routed), the top's hold cell share (13.8%) and the four-state check.
+**Status: not signed off. RTL frozen at commit 8589959.** Both levels are routed and have their GDS. The partition has had a whole `signoff run` (partition run 7): 22 checks pass, and setup and hold (by at most 19 ps), IR drop, the RTL comparison, a port buffer and the record fail, each listed in `signoff/pending`. A scripted ECO stage (`make part-eco`) repairs its timing in its own session but has not routed yet (`DRT-1231` at one flop's pin, `runs/part_eco.rst`). The top (top run 8, 400 x 220 um) is routed in three detailed passes with 179 router violations left, after global routing with 166 overflowing gcells and without timing repair, and has had a whole `signoff run` (top run 8, `runs/signoff.rst`): 21 checks pass, among them rtl, equiv, gate simulation and crossings, and setup (-129 ps), hold (-43 ps), slew, IR drop (10.5% at the landing macros), routing, DRC, LVS, structure, levels and the record fail, each listed in `signoff/pending`. The own checks on the final layouts pass for Vt mix, utilization and the scan shift through all 20 chains, and fail for the clock window (partition pins at 251 to 255 ps routed), the top's hold cell share (13.8%) and the four-state check.
 
 ## Targets and results
 
