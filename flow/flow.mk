@@ -109,7 +109,10 @@ top-place:
 	$(KWB_ORFS_TOP) place
 top-cts:
 	$(KWB_ORFS_TOP) do-cts
-top-route: top-grt top-droute
+# The steps run one after the other, also under make -j.
+top-route:
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-grt
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-droute
 # Global routing alone, to judge the overflow, then the rest of routing.
 top-grt:
 	rm -f $(KWB_TOP_RESULTS)/5_1_grt.odb
@@ -122,7 +125,8 @@ top-finish:
 # From the RTL to the GDS. Global routing is the top's own step.
 top-all:
 	$(KWB_ORFS_TOP) cts
-	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-route top-finish
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-route
+	$(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk top-finish
 top-clean:
 	$(KWB_ORFS_TOP) clean_all
 
