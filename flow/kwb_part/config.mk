@@ -24,6 +24,12 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# TIMING REPAIR
+# Sign-off read setup and hold of partition run 7 up to 19 ps worse than the
+# flow's last repair did, so both repairs take a 20 ps margin.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
 # SCAN
 export KWB_SCAN_CHAINS = 0 1 2 3
 

@@ -15,10 +15,11 @@ add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 stripes across their width. Closer M5
-# straps over each macro take them up to the M6 straps.
+# The macros' supply pins are thin M4 stripes across their width. M5 straps
+# every 1.08 um over each macro take them up to the M6 straps; at 2.16 um the
+# drop along the stripes put the macros at 0.93% against the partition's 0.8%.
 define_pdn_grid -name {macro} -voltage_domains {CORE} -macro -cells {fakeregfile_64x64} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid {macro} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.16} -offset {1.0}
+add_pdn_stripe -grid {macro} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.08} -offset {0.46}
 add_pdn_connect -grid {macro} -layers {M4 M5}
 add_pdn_connect -grid {macro} -layers {M5 M6}

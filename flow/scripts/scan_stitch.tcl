@@ -49,11 +49,22 @@ foreach chain $chains stripe $stripes {
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "Scan stitch: no port scan_in\[$chain\] or scan_out\[$chain\]"
   }
-  set previous [$in_port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_chain_in_$chain"]
-    $in_port connect $previous
+  set port_net [$in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_chain_port_$chain"]
+    $in_port connect $port_net
   }
+
+  # The port drives a buffer at its pin, not the first flop, since port
+  # repair leaves ports without a load at stitch time unbuffered.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_chain_start_$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_chain_in_$chain"]
+  [$buffer findITerm Y] connect $previous
+  set pin_box [lindex [[lindex [$in_port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+
   # The chain ends at whichever end of its walk lies nearer its scan_out
   # pin, which keeps the unregistered path to that output short.
   set pin_box [lindex [[lindex [$out_port getBPins] 0] getBoxes] 0]
