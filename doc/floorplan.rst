@@ -87,14 +87,14 @@ Power grid
    * - M5
      - extra straps over each macro
      - 0.12 um
-     - 2.16 um
+     - 1.08 um
    * - M6
      - straps, horizontal, supply pins
      - 0.288 um
      - 5.4 um
 
 
-The macros' supply pins are M4 stripes across their width. The macro grid connects them to its own M5 straps and those to M6.
+The macros' supply pins are M4 stripes across their width. The macro grid connects them to its own M5 straps and those to M6. With M5 straps every 2.16 um, the drop along the stripes put the macros at 0.93% (partition run 7) against the partition's 0.8%, and every 1.08 um at 0.63% (estimate on the same placement).
 
 Signals route on M2 to M6.
 
@@ -164,18 +164,28 @@ Power grid
      - rails of the top's own cells
      - 0.018 um
      - 0.54 um
-   * - M5, M6
+   * - M5
      - straps of the top's own cells, cut around the partitions
-     - 0.12, 0.288 um
+     - 0.12 um
+     - 2.7 um
+   * - M6
+     - straps of the top's own cells, cut around the partitions
+     - 0.288 um
      - 5.4 um
+   * - M5, M6
+     - extra straps over each landing macro
+     - 0.12, 0.288 um
+     - 1.08, 2.7 um
    * - M7
      - straps over everything, joined to the partitions' M6 pins
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
    * - M8, M9
      - mesh, M9 straps are the supply pins
-     - 1.6 um
-     - 20 um
+     - 2.0 um
+     - 5 um
 
 
 Vias from M6 to M7 are placed at a cut pitch of 0.078 um and from M8 to M9 at 0.114 um, since the default arrays break the kit's via spacing rules.
+
+The first grid of the top had M7 straps every 10.8 um and M8 and M9 straps of 1.6 um every 20 um, fed at one point a bump site, and sign-off read a static drop of 10.5% at the landing macros (top run 8), against the top's 1.2%. We estimated the drop of each change with OpenROAD's solver on the placed and clocked database of top run 8, with sign-off's instance powers and layer resistances, and the first grid gave the same 10.46% there. A bump fed over its 16 um pad took the drop to 4.9%. M8 and M9 straps every 5 um, M7 every 5.4 um, M5 every 2.7 um and denser M5 and M6 straps over the landing macros took it to 1.14%, and straps of 2.0 um on M8 and M9 to 1.08%, with the partitions and the landing macros the worst. The estimates of each step are in the IR drop record under runs/.

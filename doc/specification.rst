@@ -237,7 +237,7 @@ Power
 
 - Partition: M1 and M2 rails, M5 and M6 straps over the macros (whose supply pins are M4 stripes), supply pins on M6.
 - Top: its own cells as in a partition, M7 straps to join M6 to M8, and an M8 and M9 mesh.
-- Sources are bump sites on M9, one per rail in each 40 um square of the die. The channel pair's bump map is not given, so this is an assumption that the integration notes repeat.
+- Sources are bump sites on M9, one per rail in each 40 um square of the die, each a 16 um pad that joins every strap of its rail beneath it. The channel pair's bump map is not given, so this is an assumption that the integration notes repeat.
 - Static IR drop is 2% per rail in all, shared out as 0.8% inside a partition (5.0 mV of 0.63 V) and 1.2% in the top (7.6 mV), because the drops of the two levels add. Each macro is taken at 1.5 mW. Power and IR are read at SS.
 
 Partition budgets

@@ -17,6 +17,7 @@ KWB_PART_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/$(KWB_VARIANT)
 KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/$(KWB_VARIANT)
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-eco part-abstract part-clean \
+        top-abstract handoff \
         top-synth top-floorplan top-place top-cts top-route top-grt top-droute top-finish top-all top-clean ci-part-place ci-top-synth \
         check-floorplan-case
 
@@ -50,6 +51,7 @@ part-clean:
 KWB_ABSTRACT_SOURCE ?= 6_final
 KWB_MACRO_LIB_PATH = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 KWB_VIEWS = $(KWB_WORK)/views/kwb_part
+KWB_TOP_VIEWS = $(KWB_WORK)/views/kwb_top
 KWB_CORNER_LIBS_slow = WC_NLDM_LIB_FILES
 KWB_CORNER_LIBS_typical = TC_NLDM_LIB_FILES
 KWB_CORNER_LIBS_fast = BC_NLDM_LIB_FILES
@@ -59,12 +61,41 @@ part-abstract:
 part-abstract-%:
 	mkdir -p $(KWB_VIEWS)
 	libs="$$($(KWB_ORFS_PART) -s print-$(KWB_CORNER_LIBS_$*) | sed -n 's/^[A-Z_]*: //p') $(KWB_MACRO_LIB_PATH)"; \
-	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_PART_RESULTS) \
+	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_PART_RESULTS) KWB_DESIGN=kwb_part \
 	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(KWB_VIEWS)_$*.log 2>&1
+
+# The top's views take the partition's view of the same corner.
+top-abstract:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j3 \
+	  top-abstract-slow top-abstract-typical top-abstract-fast
+top-abstract-%:
+	mkdir -p $(KWB_TOP_VIEWS)
+	libs="$$($(KWB_ORFS_PART) -s print-$(KWB_CORNER_LIBS_$*) | sed -n 's/^[A-Z_]*: //p') $(KWB_MACRO_LIB_PATH) \
+	  $(KWB_VIEWS)/kwb_part_$*.lib"; \
+	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_TOP_RESULTS) KWB_DESIGN=kwb_top \
+	  KWB_SOURCE=6_final KWB_VIEWS=$(KWB_TOP_VIEWS) \
+	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_top/func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
+	    > $(KWB_TOP_VIEWS)_$*.log 2>&1
+
+# HAND-OFF
+# The views that chip integration takes, by level: GDS, LEF, Liberty for SS,
+# TT and FF, netlist, SPEF and the SDC of each mode.
+KWB_HANDOFF = $(KWB_WORK)/handoff
+handoff: top-abstract
+	for level in kwb_part kwb_top; do \
+	  results=$(KWB_WORK)/results/asap7/$$level/$(KWB_VARIANT); \
+	  mkdir -p $(KWB_HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(KWB_HANDOFF)/$$level/ || exit 1; \
+	  cp $(KWB_WORK)/views/$$level/$$level.lef $(KWB_WORK)/views/$$level/$${level}_*.lib $(KWB_HANDOFF)/$$level/ || exit 1; \
+	  cp $(KWB_FLOW_ROOT)/flow/$$level/func.sdc $(KWB_FLOW_ROOT)/flow/$$level/shift.sdc $(KWB_HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(KWB_HANDOFF)/*
 
 # PARTITION ECO
 # The last misses of the routed partition, repaired on its routed database as a

@@ -64,7 +64,11 @@ foreach port [all_outputs] {
 
 # PORT LOADS
 set_load 8 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without drivers, which write_timing_model would
+# count into every arc.
+if {![info exists ::kwb_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

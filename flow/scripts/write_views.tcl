@@ -3,6 +3,7 @@
 set corner $::env(KWB_CORNER)
 set source $::env(KWB_SOURCE)
 set views $::env(KWB_VIEWS)
+set design $::env(KWB_DESIGN)
 file mkdir $views
 
 read_db $::env(KWB_RESULTS)/$source.odb
@@ -24,13 +25,18 @@ if {[string match 6_* $source]} {
   estimate_parasitics -placement
 }
 
-# The top's tree reaches the partition pin; only the latency inside counts.
+# A level's clock latency counts from its own clock pin.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name kwb_part_$corner -cell_name kwb_part $views/kwb_part_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# The partition's abstract blocks M1 to M5 over its area and shows its own M6
+# shapes, so that the top routes over it on M6.
+if {$corner eq "slow" && $design eq "kwb_part"} {
   write_abstract_lef -bloat_occupied_layers $views/kwb_part_occupied.lef
   write_abstract_lef -bloat_factor 1 $views/kwb_part_shapes.lef
   source $::env(KWB_SCRIPTS)/abstract_hybrid.tcl
   kwb_hybrid_abstract $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef $views/kwb_part.lef {M6}
   file delete $views/kwb_part_occupied.lef $views/kwb_part_shapes.lef
+} elseif {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
