@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls:
 
 It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, and the project's own checks with their bad inputs. It takes about 20 minutes on 15 cores.
 
-Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make picture ODB=... PNG=...`.
+Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make picture ODB=... PNG=...`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition, its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition and then the top, and runs the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing). It takes hours and is not part of CI.
 
@@ -62,6 +62,6 @@ Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS i
 | `flow/` | SDC by level and mode, ORFS configurations and Tcl hooks for floorplan, pins, macros, power grid, scan |
 | `scripts/` | CI driver, floorplan check, own checks (`scripts/checks/`), layout pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, ordering models, test plan |
+| `doc/` | specification, interface, integration notes, design review, ordering models, test plan |
 | `runs/` | table of runs and the records of the runs that decided something |
 | `tests/cases/` | bad inputs of the project's own checks |
