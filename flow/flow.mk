@@ -18,7 +18,7 @@ KWB_TOP_RESULTS = $(KWB_WORK)/results/asap7/kwb_top/$(KWB_VARIANT)
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-finish part-all part-eco part-abstract part-clean \
         top-abstract handoff \
-        top-synth top-floorplan top-place top-cts top-route top-grt top-droute top-finish top-all top-clean ci-part-place ci-top-synth \
+        top-synth top-floorplan top-place top-cts top-route top-grt top-droute top-finish top-all top-eco top-clean ci-part-place ci-top-synth \
         check-floorplan-case
 
 # ORFS rebuilds a stage when its inputs change, not when config.mk does:
@@ -97,30 +97,38 @@ handoff: top-abstract
 	done
 	ls -l $(KWB_HANDOFF)/*
 
-# PARTITION ECO
-# The last misses of the routed partition, repaired on its routed database as a
+# ECO
+# The last misses of a routed level, repaired on its routed database as a
 # stage of its own, which writes the variant eco. The files that later checks
-# read from the base variant go with it.
-KWB_ECO_RESULTS = $(KWB_WORK)/results/asap7/kwb_part/eco
-KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_PART_RESULTS) \
-  KWB_ECO_TARGET=$(KWB_ECO_RESULTS) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
-  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
-# Detailed routing is tried up to three times: a try that stops on a pin
-# without access point (DRT-1231) names it for the next.
-part-eco:
-	mkdir -p $(KWB_ECO_RESULTS)
-	cp $(KWB_PART_RESULTS)/1_2_yosys.v $(KWB_PART_RESULTS)/1_synth.sdc $(KWB_PART_RESULTS)/scan_chains.txt \
-	  $(KWB_PART_RESULTS)/2_floorplan.odb $(KWB_PART_RESULTS)/3_place.odb $(KWB_ECO_RESULTS)/
-	slow="$$($(KWB_ORFS_PART) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
-	fast="$$($(KWB_ORFS_PART) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+# read from the base variant go with it. Detailed routing is tried up to three
+# times: a try that stops on a pin without access point (DRT-1231) names it
+# for the next.
+part-eco: KWB_ECO_LEVEL = kwb_part
+part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
+part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
+top-eco: KWB_ECO_LEVEL = kwb_top
+top-eco: KWB_ECO_ORFS = $(KWB_ORFS_TOP)
+top-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_top/pre_grt.tcl
+KWB_ECO_SOURCE = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/$(KWB_VARIANT)
+KWB_ECO_TARGET = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/eco
+KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
+  KWB_ECO_TARGET=$(KWB_ECO_TARGET) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+  KWB_SDC=$(KWB_FLOW_ROOT)/flow/$(KWB_ECO_LEVEL)/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
+  KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+KWB_ECO_LOG = $(KWB_WORK)/$(KWB_ECO_LEVEL)_eco
+part-eco top-eco:
+	mkdir -p $(KWB_ECO_TARGET)
+	cp $(KWB_ECO_SOURCE)/1_2_yosys.v $(KWB_ECO_SOURCE)/1_synth.sdc $(KWB_ECO_SOURCE)/scan_chains.txt \
+	  $(KWB_ECO_SOURCE)/2_floorplan.odb $(KWB_ECO_SOURCE)/3_place.odb $(KWB_ECO_TARGET)/
+	slow="$$($(KWB_ECO_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	fast="$$($(KWB_ECO_ORFS) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" $(KWB_ECO_ENV) \
 	  openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco.tcl \
-	  > $(KWB_WORK)/part_eco.log 2>&1
-	fill="$$($(KWB_ORFS_PART) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
+	  > $(KWB_ECO_LOG).log 2>&1
+	fill="$$($(KWB_ECO_ORFS) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
 	pins=""; \
 	for try in 1 2 3; do \
-	  log=$(KWB_WORK)/part_eco_route_$$try.log; \
+	  log=$(KWB_ECO_LOG)_route_$$try.log; \
 	  KWB_FILL_CELLS="$$fill" KWB_ECO_FREE_PINS="$$pins" $(KWB_ECO_ENV) \
 	    openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco_route.tcl \
 	    > $$log 2>&1 && break; \
@@ -129,7 +137,7 @@ part-eco:
 	  echo "ECO routing try $$try stopped at $$pin"; \
 	  pins="$$pins $$pin"; \
 	done
-	$(KWB_ORFS_PART) FLOW_VARIANT=eco do-6_report do-gds
+	$(KWB_ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # TOP
 top-synth:

@@ -53,8 +53,8 @@ export KWB_MACRO_PIN_BUFFERS = 1
 
 # ROUTING
 # At 400 x 220 um a few gcells still overflow after ten congestion passes
-# (design review F-5). Global routing keeps them. Detailed routing took over
-# 20 minutes a pass on 10 threads with 16,535 violations after the first, so
-# this first full pass stops after three, and its misses are counted.
+# (design review F-5). Global routing keeps them. Detailed routing left 179
+# violations after three passes in top run 8, at about 15 minutes a pass on
+# 14 threads, so it now stops after ten.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 10

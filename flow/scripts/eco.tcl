@@ -23,11 +23,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ROUTING LAYERS
-# As in the flow: M6 is kept mostly free for the top, which routes over the
-# partition there. The old guides of the routed nets still reach M6.
-set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.8
+# The level's own layer settings, as in its flow.
+source $::env(KWB_ECO_LAYERS)
 remove_fillers
 global_route -start_incremental
 
@@ -38,44 +35,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# SCAN INPUTS
-# The stitch joins each scan input straight to its first flop. A buffer
-# between them keeps the port off the logic.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set scan_index 0
-foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*} [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  lassign [$bterm getFirstPinLocation] found x y
-  set name "scan_in_buffer_$scan_index"
-  incr scan_index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-}
-puts "scan inputs buffered: $scan_index"
-
 # TIMING REPAIR
 # Hold takes a larger margin, since a partition's hold reads a few ps worse in
-# flat timing than alone.
+# flat timing than alone. Slew is repaired first, on the extracted wires.
+repair_design -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
 # Only new and resized cells move: every other cell is locked while the
-# placer legalizes, so that routed nets keep their pins. The flop whose D pin
-# had no access point (DRT-1231) stood one site from a new delay cell, so
-# delay cells are padded by two sites, though that cell kept its place.
+# placer legalizes, so that routed nets keep their pins. Delay cells are
+# padded by two sites, since a flop one site from a new delay cell had no
+# pin access in partition run 7 (DRT-1231).
 set_placement_padding -masters HB*xp67_ASAP7_75t_L -left 2 -right 2
 set locked {}
 foreach inst [$block getInsts] {
