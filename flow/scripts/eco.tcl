@@ -114,4 +114,7 @@ foreach inst [$block getInsts] {
 puts "nets routed anew: $rerouted"
 global_route -end_incremental
 write_db $target/5_eco_placed.odb
-write_sdc -no_timestamp $target/5_eco_placed.sdc
+
+# The constraints are those of the routed database. write_sdc stopped in its
+# design rules section on the top's SDC.
+file copy -force $source/6_final.sdc $target/5_eco_placed.sdc
