@@ -84,8 +84,14 @@ module kwb_source_queue (
   assign window_next[0] = window[pops];
   assign window_next[1] = window[pops + 2'd1];
 
+  // The reset value is the one that the window takes in reset anyway. Without
+  // it, four-state gate simulation kept window_q unknown through reconvergent
+  // logic that synthesis made of the lane pick.
   always_ff @(posedge clk) begin
-    window_q <= window_next;
+    if (!reset_n)
+      window_q <= 2'b11;
+    else
+      window_q <= window_next;
   end
 
   assign first_lane = window_q[0];

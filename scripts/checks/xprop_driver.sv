@@ -188,9 +188,11 @@ module kwb_xprop_driver;
   );
 
   // CONTROL OUTPUTS
-  localparam int CONTROLS = 47;
+  // scan_out is left out: in function mode it shows the last flop of a chain,
+  // which holds data without reset.
+  localparam int CONTROLS = 32;
   wire [CONTROLS-1:0] control = {
-    scan_out, reg_phase,
+    reg_phase,
     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, axi_bresp, axi_rresp,
     cp_valid, vd_hit, vd_valid, dr_fetch, dr_valid, rc_credit, ing_credit
   };
@@ -210,8 +212,7 @@ module kwb_xprop_driver;
     if (bit_index == 28) return "axi_arready";
     if (bit_index == 29) return "axi_wready";
     if (bit_index == 30) return "axi_awready";
-    if (bit_index == 31) return "reg_phase";
-    return $sformatf("scan_out[%0d]", bit_index - 32);
+    return "reg_phase";
   endfunction
 
   int unknown_cycles [CONTROLS];
