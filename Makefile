@@ -3,7 +3,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 BUILD ?= build
 
-.PHONY: ci lint model signoff-function signoff-early clean-signoff signoff signoff-levels power-sources
+.PHONY: ci lint model signoff-function signoff-early clean-signoff signoff signoff-part-levels signoff-top-levels \
+        power-sources signoff-part signoff-top
 
 -include flow/flow.mk
 include scripts/checks.mk
@@ -23,27 +24,33 @@ signoff-function:
 	signoff run signoff/kwb_top.toml --only lock,design,bench
 
 # SIGN-OFF
-# From a clean checkout: both levels to GDS with the partition's views between
-# them, sign-off of the partition and then the top, and the own checks. It
-# takes hours, so CI leaves it out. Every step runs, and the target fails at
-# the end if one of them failed.
-SIGNOFF_STEPS = signoff-levels power-sources signoff-part signoff-top check-final
+# From a clean checkout: the partition to GDS and its views, then its
+# sign-off beside the top's flow and ECO, then the top's sign-off beside the
+# own checks. It takes hours, so CI leaves it out. Every step runs, and the
+# target fails at the end if one of them failed.
+KWB_TOP_FINAL = build/flow/results/asap7/kwb_top/eco
 signoff:
-	@failed=(); \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed+=($$step); \
-	done; \
-	echo "signoff: $$(( $(words $(SIGNOFF_STEPS)) - $${#failed[@]} )) steps passed, $${#failed[@]} failed $${failed[*]}"; \
-	[ $${#failed[@]} -eq 0 ]
+	@mkdir -p build; rm -f build/signoff_failed; \
+	step() { $(MAKE) --no-print-directory $$1 > build/$$1.log 2>&1 || echo $$1 >> build/signoff_failed; }; \
+	step signoff-part-levels; \
+	step signoff-part & \
+	{ step signoff-top-levels; step power-sources; step check-final & step signoff-top; wait; }; \
+	wait; \
+	failed="$$(cat build/signoff_failed 2>/dev/null | tr '\n' ' ')"; \
+	echo "signoff: failed steps: $${failed:-none} (logs build/STEP.log)"; \
+	[ -z "$$failed" ]
 
-signoff-levels:
+signoff-part-levels:
 	$(MAKE) -f flow/flow.mk part-all
 	$(MAKE) -f flow/flow.mk part-abstract
+
+signoff-top-levels:
 	$(MAKE) -f flow/flow.mk top-all
+	$(MAKE) -f flow/flow.mk top-eco
 
 # The bump sites of the top's drop analysis follow its power grid.
 power-sources:
-	KWB_ODB=build/flow/results/asap7/kwb_top/base/6_final.odb KWB_SOURCES=signoff/kwb_top.sources.toml \
+	KWB_ODB=$(KWB_TOP_FINAL)/6_final.odb KWB_SOURCES=signoff/kwb_top.sources.toml \
 	  openroad -exit -no_splash flow/kwb_top/power_sources.tcl
 
 signoff-part:
