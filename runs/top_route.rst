@@ -52,3 +52,49 @@ ORFS routes again after its repairs without allowing overflow, so the stock step
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
 The top now has a global routing step of its own (``flow/kwb_top/global_route.tcl``), which routes once and allows the overflow. With global routing parasitics the worst setup slack was -108.7 ps (TNS -20.9 ns, 980 endpoints) and the worst hold slack -33.9 ps. The worst path runs from a lane FIFO's occupancy register to the read steering's entry match, launched 58 ps later than it is captured, through three placement buffers on a long wire. Repair at this stage did not converge in time: repair_design had not ended after 15 minutes, and repair_timing moved the worst slack from -108.7 to -87.1 ps in 20 minutes before we stopped it. Detailed routing started from the unrepaired database, so these misses go on to sign-off.
+
+Top run 9: new grid and clock layers
+------------------------------------
+
+Top run 9 took the same RTL and the views of partition run 7 through global routing with the grid of the IR drop record and the clock nets held to M4 to M7. It stopped there, since the clean rebuild of both levels followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 8
+     - Top run 9
+   * - overflowing gcells after ten passes
+     - 166 (M7 86, M4 47, M6 18)
+     - 246 (M4 99, M7 93, M6 36)
+   * - setup at global route, SS
+     - -108.7 ps
+     - -168.4 ps
+   * - hold at global route
+     - -33.9 ps
+     - -66.0 ps
+
+The denser M5 and M7 straps cost some overflow, mostly on M4 and M7 in the north band, and routing still has wire to spare (15% of all tracks used). The worst setup path is that of top run 8 (lane 1 FIFO occupancy to the read steering's entry match, three placement buffers on a long wire). The worst hold paths are scan hops from an ungated register into a steering queue entry behind its clock gate, whose clock arrives 135 ps later.
+
+The clock is the larger problem. We read the arrival at every sink of top run 9 with placement parasitics (as the tree was balanced) and with global routing parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Placement estimate
+     - Global route estimate
+     - Later by
+   * - behind a clock gate
+     - 3,757
+     - 310 to 460 ps, mean 448
+     - 372 to 576 ps, mean 538
+     - 90 ps mean, 122 at most
+   * - other
+     - 5,653
+     - 438 to 483 ps, mean 451
+     - 466 to 584 ps, mean 522
+     - 71 ps mean, 134 at most
+
+The tree is balanced on an estimate that is 70 to 90 ps early, and unevenly so. This is the likely cause of the hold misses that appear after the tree, and so of the top's share of hold cells, but it has not been shown path by path. Whether extraction after detailed routing agrees with the global route estimate is not yet known (in top run 8 the partition pins came 27 ps later routed than estimated, with half the clock wire on M2 and M3). Global routing with an adjustment of 0.3 on M2 to M7 (the step sets none) left 1,003 gcells and -226 ps, and was dropped.
