@@ -176,3 +176,23 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 166 gcells after ten passes
      - 179 router violations
      - 6,273 um2 of top cells placed, 62.2% with partitions and macros, 400 x 220 um
+   * - top 9
+     - top
+     - 8589959 and the views of part 7
+     - global route, with the grid of the IR drop record and clock nets on M4 to M7 (``runs/top_route.rst``)
+     - -168.4 ps at global route
+     - -16.8 ns
+     - -66.0 ps at global route
+     - 246 gcells after ten passes
+     - not run
+     - not read
+   * - part 8
+     - partition
+     - 9cd2a53 (partition RTL as at 8589959), clean checkout
+     - routed, GDS, views, sign-off (``runs/signoff.rst``)
+     - -3.4 ps at one endpoint (sign-off, SS)
+     - -0.003 ns
+     - +14.7 ps (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 5,950 um2 of cells, 66.1% routed

@@ -121,3 +121,41 @@ The own checks on the final layouts (``make check-final``, top run 8 with partit
      - 37 control outputs unknown for up to 694 cycles
 
 Not run on the top: an ECO, a second sign-off run after fixes, and the four-state check's cause.
+
+Partition run 8
+---------------
+
+Partition run 8 is the first level built by ``make signoff`` from a clean clone of the repository (commit df3e576 for the sign-off steps, with the partition's flow as at 460f458: M5 straps every 1.08 um over the macros, 20 ps setup and hold margins in repair, a buffer at each scan input from the stitch). Synthesis to GDS took 90 minutes on 10 threads, an hour of it in detailed routing, which ended with no violation. The whole ``signoff run signoff/kwb_part.toml`` then took about 15 minutes beside the top's flow::
+
+    FAIL  slack        35 of 38 items passed, 118 s
+    setup/func/SS | -0.003391 ns (at least 0), u_bank_queues.return1_slot[5]$_DFF_P_/QN to u_bank_queues.second_mask[3][6]$_DFF_P_/D; 1 of 14709 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition run 7
+     - Partition run 8
+   * - setup, SS
+     - -19.3 ps, 62 endpoints
+     - -3.4 ps, 1 endpoint
+   * - hold, FF
+     - -6.2 ps
+     - +14.7 ps
+   * - IR drop VDD, VSS
+     - 0.93%, 0.95%
+     - 0.61%, 0.68%
+   * - rtl
+     - 2,235 registers without a partner
+     - pass
+   * - port buffers
+     - three scan inputs without a buffer
+     - pass
+   * - clock latency, skew at SS
+     - 
+     - 199.5 ps mean, 61.5 ps
+   * - power at SS
+     - 47.7 mW
+     - 47.8 mW
+
+Every other check passes, and the failures of ir, rtl and electrical in the report are the pending rows that no longer match a miss, which are now removed. The one setup miss goes to the ECO stage.
