@@ -152,7 +152,7 @@ Partition run 8 is the first level built by ``make signoff`` from a clean clone 
      - three scan inputs without a buffer
      - pass
    * - clock latency, skew at SS
-     - 
+     - not read here
      - 199.5 ps mean, 61.5 ps
    * - power at SS
      - 47.7 mW
