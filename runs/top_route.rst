@@ -98,3 +98,18 @@ The clock is the larger problem. We read the arrival at every sink of top run 9 
      - 71 ps mean, 134 at most
 
 The tree is balanced on an estimate that is 70 to 90 ps early, and unevenly so. This is the likely cause of the hold misses that appear after the tree, and so of the top's share of hold cells, but it has not been shown path by path. Whether extraction after detailed routing agrees with the global route estimate is not yet known (in top run 8 the partition pins came 27 ps later routed than estimated, with half the clock wire on M2 and M3). Global routing with an adjustment of 0.3 on M2 to M7 (the step sets none) left 1,003 gcells and -226 ps, and was dropped.
+
+ECO on top run 8
+----------------
+
+The ECO stage (``make top-eco``) was first tried on the routed database of top run 8, with the flow's extraction at SS and FF::
+
+    worst slack max -129.2
+    worst slack min -50.4
+    [INFO RSZ-0034] Found 88 slew violations.
+    [INFO RSZ-0038] Inserted 62 buffers in 84 nets.
+    final |  0 | 141 | ... |    5.155 | ... |   0 | scan_out[13]
+    [INFO RSZ-0046] Found 3257 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3052 hold buffers.
+
+Resizing 141 cells took setup from -129.2 to +5.2 ps, and 3,052 hold cells left -3.9 ps at one partition scan input. In all 3,232 cells were new, resized or moved, and the wires of 22,419 nets were taken up. write_sdc stopped in its design rules section on the top's SDC, so the stage now keeps the routed database's SDC. Detailed routing of the change had reached 80% of its first pass (21,805 violations) after 43 minutes on 4 threads at low priority when it was stopped, to leave memory to the clean rebuild's detailed routing. The stage has not yet routed to the end on the top, and 3,052 more hold cells would raise the top's share of hold cells well above its 13.8%.
