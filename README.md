@@ -2,13 +2,13 @@
 
 Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It takes host write lines from the die-to-die adapter on two 256-bit lanes, holds them in four partitions (one per pseudo-channel) until DRAM timing lets them go, drains them toward the channel controller one line per cycle per partition with a CRC-16, and answers every host read with a hazard verdict. It is built in the ASAP7 kit at 1.0625 GHz as a top level `kwb_top` with four hardened instances of `kwb_part` and 30 two-port 64x64 macros.
 
-![Routed partition kwb_part (partition run 7): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
+![Routed partition kwb_part (partition run 8): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off. RTL frozen at commit 8589959.** Both levels are routed and have their GDS. The partition has had a whole `signoff run` (partition run 7): 22 checks pass, and setup and hold (by at most 19 ps), IR drop, the RTL comparison, a port buffer and the record fail, each listed in `signoff/pending`. A scripted ECO stage (`make part-eco`) repairs its timing in its own session but has not routed yet (`DRT-1231` at one flop's pin, `runs/part_eco.rst`). The top (top run 8, 400 x 220 um) is routed in three detailed passes with 179 router violations left, after global routing with 166 overflowing gcells and without timing repair, and has had a whole `signoff run` (top run 8, `runs/signoff.rst`): 21 checks pass, among them rtl, equiv, gate simulation and crossings, and setup (-129 ps), hold (-43 ps), slew, IR drop (10.5% at the landing macros), routing, DRC, LVS, structure, levels and the record fail, each listed in `signoff/pending`. The own checks on the final layouts pass for Vt mix, utilization and the scan shift through all 20 chains, and fail for the clock window (partition pins at 251 to 255 ps routed), the top's hold cell share (13.8%) and the four-state check.
+**Status: not signed off. RTL frozen at commit 8589959**, with one later change for a failing check (the reset of the source queue's lane window, 9cd2a53). `make signoff` was started on a clean clone of commit df3e576. Its partition (partition run 8) was routed without violation and its whole `signoff run` passes every check but one setup endpoint at SS, 3.4 ps short, and the record (`runs/signoff.rst`). The partition's ECO stage (`make part-eco`) repairs that endpoint in its own session, but its detailed routing has so far stopped on pins without access point (`DRT-1231`, `runs/part_eco.rst`). The top of that run (top run 10) reached detailed routing with 103 overflowing gcells after global routing; its ECO stage, sign-off and the own checks on the final layouts had not run when this status was written. The last whole sign-off of the top is that of top run 8 (`runs/signoff.rst`): 21 checks pass, and setup (-129 ps), hold (-43 ps), slew, IR drop (10.5%), routing, DRC, LVS, structure, levels and the record fail. Since then the top has a denser grid (drop estimated at 1.08% on its placement, `runs/top_ir.rst`), clock nets on M4 to M7, structure allowances with reasons, and an ECO stage that took top run 8 from -129 to +5 ps of setup in its own session at the cost of 3,052 hold cells (`runs/top_route.rst`). Every open miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. `runs/runs.rst` lists every run, and `runs/clock_tree.rst`, `runs/top_route.rst`, `runs/part_eco.rst` and `runs/signoff.rst` are the records of the clock trees and of the first sign-off run. Bench, coverage and mutant figures come from `signoff` runs on commit afe7bf6 and later.
+Figures come from the runs named in the last column. `runs/runs.rst` lists every run, and `runs/clock_tree.rst`, `runs/top_route.rst`, `runs/part_eco.rst` `runs/top_ir.rst` and `runs/signoff.rst` are the records of the clock trees, the routing, the ECO stages, the top's grid and the sign-off runs. Bench, coverage and mutant figures come from `signoff` runs on commit afe7bf6 and later.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -31,9 +31,9 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 8 |
 | Partition power at SS | (estimate) | 47.8 mW, 37.0 mW of it the macros at 1.5 mW each | sign-off, partition run 8 |
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and about 33,000 | sign-off size check (partition run 8), ORFS synthesis |
-| Top global routing | no overflow | 166 gcells after ten passes | top run 8 |
+| Top global routing | no overflow | 103 gcells after ten passes (166 in top run 8) | top run 10 |
 | Top setup at SS, hold at FF | 0 ps or better | -129.2 ps, -38.9 ps (-43.1 ps at SS) | sign-off, top run 8 |
-| Top IR drop, power at SS | 1.2%, (estimate) | 10.46% VDD, 10.29% VSS; 286.5 mW | sign-off, top run 8 |
+| Top IR drop, power at SS | 1.2%, (estimate) | 10.46% VDD, 10.29% VSS; 286.5 mW (top run 8); 1.08% VDD estimated for the grid of top run 9 on, not yet signed off | sign-off, top run 8; OpenROAD drop analysis in a scratch session (`runs/top_ir.rst`) |
 | Top routing, DRC, LVS | no violation | 179 router violations, 20 DRC markers, 19 shorts | sign-off, top run 8 |
 | RTL against the top's final netlist | equal | 6 of 6 items pass | sign-off rtl check, top run 8 |
 
