@@ -102,7 +102,7 @@ handoff: top-abstract
 # stage of its own, which writes the variant eco. The files that later checks
 # read from the base variant go with it. Detailed routing is tried up to three
 # times: a try that stops on a pin without access point (DRT-1231) names it
-# for the next.
+# for the next, and the third routes every signal net anew.
 part-eco: KWB_ECO_LEVEL = kwb_part
 part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
 part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
@@ -129,7 +129,7 @@ part-eco top-eco:
 	pins=""; \
 	for try in 1 2 3; do \
 	  log=$(KWB_ECO_LOG)_route_$$try.log; \
-	  KWB_FILL_CELLS="$$fill" KWB_ECO_FREE_PINS="$$pins" $(KWB_ECO_ENV) \
+	  KWB_FILL_CELLS="$$fill" KWB_ECO_FREE_PINS="$$pins" KWB_ECO_FREE_ALL=$$([ $$try -eq 3 ] && echo 1 || echo 0) $(KWB_ECO_ENV) \
 	    openroad -threads $(KWB_CORES) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco_route.tcl \
 	    > $$log 2>&1 && break; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \

@@ -37,3 +37,21 @@ Every try so far stopped in detailed routing at the same pin::
      - second pass, 9,228 violations after the first, 935 after the second
 
 The flop's neighbour in its row is a hold cell that the ECO adds (``hold7861``, HB4xp67), one site to its west. The padding of try 4 did not move it, since the placer found its first site legal. The flop itself is unchanged. The stage's second routing try of try 4, with the flop's own nets routed anew, was stopped after its first pass, to give the top's detailed routing every core. Until an ECO routes, the partition's setup, hold and port buffer misses stand as partition run 7 left them.
+
+Partition run 8
+---------------
+
+On partition run 8 (one setup endpoint 3.4 ps short at sign-off) the stage resized 4 cells and added 7 hold cells, and its session read +6.8 ps setup and +7.2 ps hold before routing. Detailed routing stopped again on pins without access point, each time at a flop that the ECO had not changed, and each try freed the pins that the one before had named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Stopped at
+     - Violations after each pass
+   * - 1
+     - ``u_address_table.mask[60][15]`` SE, first pass
+     - none finished
+   * - 2
+     - ``u_address_table.g_entry[39].addr[20]`` SI, third pass
+     - 1,612, 511

@@ -24,6 +24,19 @@ foreach pin [split [string trim $::env(KWB_ECO_FREE_PINS)]] {
 }
 puts "nets routed anew for pins without access: $rerouted"
 
+# The last try takes up every signal wire and routes the level again along
+# its global routes, since each try before it can stop at another pin.
+if {[info exists ::env(KWB_ECO_FREE_ALL)] && $::env(KWB_ECO_FREE_ALL)} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "every signal net routed anew: $rerouted"
+}
+
 # DETAILED ROUTING
 detailed_route -output_drc $::env(KWB_ECO_TARGET)/5_route_drc.rpt \
   -droute_end_iter 20 -verbose 1
