@@ -55,3 +55,6 @@ On partition run 8 (one setup endpoint 3.4 ps short at sign-off) the stage resiz
    * - 2
      - ``u_address_table.g_entry[39].addr[20]`` SI, third pass
      - 1,612, 511
+   * - 3
+     - stopped by hand in its first pass, to give the top's detailed routing every core
+     - none finished

@@ -68,11 +68,13 @@ set_placement_padding -masters HB*xp67_ASAP7_75t_L -left 0 -right 0
 check_placement -verbose
 
 # NETS ROUTED ANEW
-# Wires of every net on a new, resized or moved cell are routed anew, and
-# those of the cells that abut them, whose pin access the change can take
-# away.
-set margin [ord::microns_to_dbu 0.3]
-set changed_boxes {}
+source $::env(KWB_SCRIPTS)/eco_nets.tcl
+# Wires of every net on a new, resized or moved cell are routed anew. Taking
+# up the nets of the cells beside them as well (partition run 7) did not keep
+# detailed routing from pins without access point, and on the top it took up
+# 22,419 nets for 3,232 changed cells.
+set rerouted 0
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -81,36 +83,10 @@ foreach inst [$block getInsts] {
       continue
     }
   }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  incr changed
+  incr rerouted [kwb_free_cell_nets $inst]
 }
-puts "cells new, resized or moved: [llength $changed_boxes]"
-set rerouted 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set near 0
-  foreach changed_box $changed_boxes {
-    lassign $changed_box x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
-}
+puts "cells new, resized or moved: $changed"
 puts "nets routed anew: $rerouted"
 global_route -end_incremental
 write_db $target/5_eco_placed.odb

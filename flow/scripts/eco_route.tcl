@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 # Detailed routing can stop on a pin that it finds no access point for
 # (DRT-1231), on a net that the ECO left alone. Each try names such pins, and
 # the wires of every net on their cells are routed anew in the next.
+source $::env(KWB_SCRIPTS)/eco_nets.tcl
 set rerouted 0
 foreach pin [split [string trim $::env(KWB_ECO_FREE_PINS)]] {
   if {$pin eq ""} {
@@ -14,13 +15,7 @@ foreach pin [split [string trim $::env(KWB_ECO_FREE_PINS)]] {
   if {$inst eq "NULL"} {
     error "no cell for pin $pin"
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
-  }
+  incr rerouted [kwb_free_cell_nets $inst]
 }
 puts "nets routed anew for pins without access: $rerouted"
 
