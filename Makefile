@@ -64,7 +64,7 @@ ci:
 	bash scripts/ci.sh
 
 # LAYOUT PICTURES
-# make picture ODB=path/to.odb PNG=runs/name.png
+# make picture ODB=path/to.odb PNG=runs/name.png [HIDE="M8 M9"]
 picture:
 	KWB_ODB=$(ODB) KWB_DEF=$(BUILD)/picture.def openroad -exit -no_splash scripts/layout_picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def $(PNG) $(LEFS)
+	KWB_PICTURE_HIDE="$(HIDE)" $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.def $(PNG) $(LEFS)

@@ -1,5 +1,6 @@
 # Renders a placed or routed DEF with the kit's LEFs to a PNG.
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -43,11 +44,14 @@ for layer in layout.layer_indexes():
         top.shapes(layer).erase(shape)
 view.max_hier()
 
-# Pin names and labels clutter a whole-block picture.
+# Pin names and labels clutter a whole-block picture, and so does a dense
+# supply mesh on the top layers, which KWB_PICTURE_HIDE can name.
+hidden = os.environ.get("KWB_PICTURE_HIDE", "").split()
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current().dup()
-    if "LABEL" in props.source.upper() or "PIN" in props.source.upper():
+    source = props.source.upper()
+    if "LABEL" in source or "PIN" in source or any(re.match(name.upper() + r"\b", source) for name in hidden):
         props.visible = False
         view.set_layer_properties(layers, props)
     layers.next()
