@@ -196,3 +196,13 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 0
      - 0 router violations, DRC and LVS pass
      - 5,950 um2 of cells, 66.1% routed
+   * - top 10
+     - top
+     - 9cd2a53 and the views of part 8, clean checkout
+     - routed (ten detailed passes allowed, 0 violations), GDS, sign-off before the ECO stage (``runs/signoff.rst``)
+     - -295.6 ps (sign-off, SS)
+     - 424 endpoints
+     - -136.0 ps (sign-off, FF)
+     - 103 gcells after ten passes
+     - 0 router violations, LVS passes
+     - 62.2% planned, grid of ``runs/top_ir.rst``

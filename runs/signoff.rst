@@ -159,3 +159,39 @@ Partition run 8 is the first level built by ``make signoff`` from a clean clone 
      - 47.8 mW
 
 Every other check passes, and the failures of ir, rtl and electrical in the report are the pending rows that no longer match a miss, which are now removed. The one setup miss goes to the ECO stage.
+
+Top run 10
+----------
+
+Top run 10 is the top of the same ``make signoff`` run on the clean clone, with the RTL of 9cd2a53 (the lane window reset), the views of partition run 8, the grid of the IR drop record and clock nets on M4 to M7. Global routing left 103 gcells (M7 52, M4 36), and detailed routing ended with no violation (30,841, 6,172 and 5,003 violations after the first three passes, 0 after the last). Because its ECO stage was still running, the whole ``signoff run`` was made on the routed database before the ECO, with its own output folder (``-D results=.../kwb_top/base``)::
+
+    fail setup/func/SS: -0.29555 ns (at least 0), g_lane[1].u_fifo.occupancy[6]$_SDFFE_PN0P_/QN to u_read_steering.entry_match_q[5]$_DFF_P_/D; 424 of 22011 endpoints miss
+    fail hold/func/FF: -0.13599 ns (at least 0), u_read_steering.g_entry[7].tag_q[3]$_DFF_P_/QN to u_read_steering.rq_tag_q[0][3]$_DFF_P_/D; 1775 of 22011 endpoints miss
+    fail hold/func/SS: -0.12606 ns (at least 0), u_steering.g_partition[1].u_source.lane_q[89]$_DFFE_PP_/QN to u_steering.g_partition[1].u_source.lane_q[55]$_DFFE_PP_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top run 8
+     - Top run 10
+   * - setup, SS
+     - -129.2 ps
+     - -295.6 ps, 424 endpoints
+   * - hold, FF
+     - -38.9 ps
+     - -136.0 ps, 1,775 endpoints
+   * - slew over 320 ps at SS
+     - 460 pins
+     - 394 pins
+   * - router violations, LVS
+     - 179, 19 shorts
+     - 0, pass
+   * - IR drop VDD, VSS
+     - 10.46%, 10.29%
+     - 1.03%, 1.13%
+   * - structure
+     - 41 unlisted ports
+     - pass
+
+Routing, LVS, IR drop and structure now pass. Timing is much worse than in top run 8. A hold miss of 126 ps at SS between two registers of the same source queue, joined by a scan hop without logic, means that their routed clocks lie that far apart, while the tree's own estimate put every top sink between 379 and 461 ps. The clock tree is balanced on placement parasitics, which top run 9 showed to be 70 to 90 ps early against global routing, and unevenly so; with the clock now on M4 to M7 the gap did not close. The tree has to be balanced on routed or global-route parasitics before timing can close, which is the next work.
