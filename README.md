@@ -21,21 +21,21 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff run signoff/kwb_part.toml` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
 | Partition setup at SS, hold at FF, both modes | 0 ps or better | -3.4 ps setup (1 of 14,709 endpoints), +14.7 ps hold | sign-off, partition run 8 |
-| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | mean 199.5 ps, skew 61.5 ps (routed, SS, pin driven by BUFx8); up to 243.3 ps in partition run 7 | sign-off clocks, partition run 8; `scripts/checks/clock_report.sh`, partition run 7 |
-| Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 408.5 to 467.9 ps, 59.4 ps (SS) | `scripts/checks/clock_report.sh` on the tree of top run 8 |
-| Partition pin arrival | 230 ps within 10 ps | 251.3 to 254.5 ps (routed, SS); 223.7 to 224.6 ps in the placement estimate | `scripts/checks/clock_report.sh`, top run 8 |
-| Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 369.7 to 497.8 ps, skew 128.1 ps (SS), 105.9 ps (FF) | `scripts/checks/clock_report.sh`, top run 8 |
-| Hold buffers | under 10% of cell area | 5.5% partition, 13.8% top, 7.6% whole design (routed) | `make check-hold-buffers`, partition run 7 and top run 8 |
-| SLVT share of cells | at most 28% | 8.5% partition, 4.6% top, 7.4% whole design (routed) | `make check-vt`, partition run 7 and top run 8 |
+| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 167.9 to 239.2 ps, skew 71.3 ps (routed, SS, pin driven by BUFx8) | `scripts/checks/clock_report.sh`, partition run 8 |
+| Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 379.1 to 460.8 ps (the tree builder's last balancing round, SS) | flow log of top run 10 |
+| Partition pin arrival | 230 ps within 10 ps | 222.2, 223.0, 244.2 and 243.7 ps (routed, SS) | `scripts/checks/clock_report.sh`, top run 10 |
+| Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 367.0 to 575.4 ps, skew 208.3 ps (SS), 200.4 ps (FF) | `scripts/checks/clock_report.sh`, top run 10 with partition run 8 |
+| Hold buffers | under 10% of cell area | 11.5% partition, 12.6% top, 11.8% whole design (routed, top before its ECO stage) | `make check-hold-buffers`, partition run 8 and top run 10 |
+| SLVT share of cells | at most 28% | 7.5% partition, 5.0% top, 6.9% whole design (routed) | `make check-vt`, partition run 8 and top run 10 |
 | Static IR drop | 0.8% partition, 1.2% top | 0.61% VDD, 0.68% VSS partition | sign-off, partition run 8 |
 | Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 8 |
 | Partition power at SS | (estimate) | 47.8 mW, 37.0 mW of it the macros at 1.5 mW each | sign-off, partition run 8 |
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and about 33,000 | sign-off size check (partition run 8), ORFS synthesis |
 | Top global routing | no overflow | 103 gcells after ten passes (166 in top run 8) | top run 10 |
-| Top setup at SS, hold at FF | 0 ps or better | -129.2 ps, -38.9 ps (-43.1 ps at SS) | sign-off, top run 8 |
-| Top IR drop, power at SS | 1.2%, (estimate) | 10.46% VDD, 10.29% VSS; 286.5 mW (top run 8); 1.08% VDD estimated for the grid of top run 9 on, not yet signed off | sign-off, top run 8; OpenROAD drop analysis in a scratch session (`runs/top_ir.rst`) |
-| Top routing, DRC, LVS | no violation | 179 router violations, 20 DRC markers, 19 shorts | sign-off, top run 8 |
-| RTL against the top's final netlist | equal | 6 of 6 items pass | sign-off rtl check, top run 8 |
+| Top setup at SS, hold at FF | 0 ps or better | -295.6 ps, -136.0 ps (top run 10 before its ECO stage; -129.2 and -38.9 ps in top run 8) | sign-off, top run 10 |
+| Top IR drop, power at SS | 1.2%, (estimate) | 1.03% VDD, 1.13% VSS (10.46% and 10.29% in top run 8, before the grid of `runs/top_ir.rst`) | sign-off, top run 10 |
+| Top routing, DRC, LVS | no violation | 0 router violations, LVS passes; DRC not yet read | sign-off, top run 10 |
+| RTL against the top's final netlist | equal | 6 of 6 items pass | sign-off rtl check, top run 10 |
 
 ## Using it
 
