@@ -33,8 +33,8 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and about 33,000 | sign-off size check (partition run 8), ORFS synthesis |
 | Top global routing | no overflow | 103 gcells after ten passes (166 in top run 8) | top run 10 |
 | Top setup at SS, hold at FF | 0 ps or better | -295.6 ps, -136.0 ps (top run 10 before its ECO stage; -129.2 and -38.9 ps in top run 8) | sign-off, top run 10 |
-| Top IR drop, power at SS | 1.2%, (estimate) | 1.03% VDD, 1.13% VSS (10.46% and 10.29% in top run 8, before the grid of `runs/top_ir.rst`) | sign-off, top run 10 |
-| Top routing, DRC, LVS | no violation | 0 router violations, LVS passes; DRC not yet read | sign-off, top run 10 |
+| Top IR drop, power at SS | 1.2%, (estimate) | 1.03% VDD, 1.13% VSS (10.46% and 10.29% in top run 8, before the grid of `runs/top_ir.rst`); 287.1 mW | sign-off, top run 10 |
+| Top routing, DRC, LVS | no violation | 0 router violations, DRC (deck on 176 of the 880 windows that sign-off draws) and LVS pass | sign-off, top run 10 |
 | RTL against the top's final netlist | equal | 6 of 6 items pass | sign-off rtl check, top run 10 |
 
 ## Using it
