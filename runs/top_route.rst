@@ -113,3 +113,12 @@ The ECO stage (``make top-eco``) was first tried on the routed database of top r
     [INFO RSZ-0032] Inserted 3052 hold buffers.
 
 Resizing 141 cells took setup from -129.2 to +5.2 ps, and 3,052 hold cells left -3.9 ps at one partition scan input. In all 3,232 cells were new, resized or moved, and the wires of 22,419 nets were taken up. write_sdc stopped in its design rules section on the top's SDC, so the stage now keeps the routed database's SDC. Detailed routing of the change had reached 80% of its first pass (21,805 violations) after 43 minutes on 4 threads at low priority when it was stopped, to leave memory to the clean rebuild's detailed routing. The stage has not yet routed to the end on the top, and 3,052 more hold cells would raise the top's share of hold cells well above its 13.8%.
+
+ECO on top run 10
+-----------------
+
+In the clean rebuild the stage took top run 10 from -295.5 to -36.0 ps of setup (one endpoint left, ``u_part0/rq_valid``) and from -136 to -69.2 ps of hold in its own session, with 4,936 cells new, resized or moved and the wires of their 4,641 nets taken up. Its incremental global routing took about 35 minutes. The first detailed routing try stopped in its first pass, as the partition's had::
+
+    [ERROR DRT-1231] Pin u_steering.g_partition\[1\].u_queue.g_entry\[2\].value_q\[217\]$_DFF_P_/SE does not have access point
+
+The second try, with that flop's nets routed anew, was running when this record was written; the third would route every signal net again.
