@@ -59,7 +59,8 @@ check-scan:
 
 # FLAT TIMING
 check-flat-timing:
-	bash $(CHECKS)/flat_timing.sh
+	bash $(CHECKS)/flat_timing.sh --part-netlist $(CHECK_PART)/6_final.v --part-spef $(CHECK_PART)/6_final.spef \
+	  --top-netlist $(CHECK_TOP)/6_final.v --top-spef $(CHECK_TOP)/6_final.spef
 
 # OWN CHECKS ON THE PLACED PARTITION
 check-own-vt:
