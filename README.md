@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Routed partition kwb_part (partition run 8): data macros in two columns, M5 and M6 straps](runs/kwb_part_route.png)
 
-**Status: not signed off. RTL frozen at commit 8589959**, with one later change for a failing check (the reset of the source queue's lane window, 9cd2a53). `make signoff` was started on a clean clone of commit df3e576. Its partition (partition run 8) was routed without violation and its whole `signoff run` passes every check but one setup endpoint at SS, 3.4 ps short, and the record (`runs/signoff.rst`). The partition's ECO stage (`make part-eco`) repairs that endpoint in its own session, but its detailed routing has so far stopped on pins without access point (`DRT-1231`, `runs/part_eco.rst`). The top of that run (top run 10) reached detailed routing with 103 overflowing gcells after global routing; its ECO stage, sign-off and the own checks on the final layouts had not run when this status was written. The last whole sign-off of the top is that of top run 8 (`runs/signoff.rst`): 21 checks pass, and setup (-129 ps), hold (-43 ps), slew, IR drop (10.5%), routing, DRC, LVS, structure, levels and the record fail. Since then the top has a denser grid (drop estimated at 1.08% on its placement, `runs/top_ir.rst`), clock nets on M4 to M7, structure allowances with reasons, and an ECO stage that took top run 8 from -129 to +5 ps of setup in its own session at the cost of 3,052 hold cells (`runs/top_route.rst`). Every open miss stands in `signoff/pending` with its figure.
+**Status: not signed off. RTL frozen at commit 8589959**, with one later change for a failing check (the reset of the source queue's lane window, 9cd2a53). `make signoff` was started on a clean clone of commit df3e576, which was brought to 55759a4 (ECO stage changes) before its top reached the ECO stage. Its partition (partition run 8) was routed without violation and its whole `signoff run` passes every check but one setup endpoint at SS, 3.4 ps short, and the record (`runs/signoff.rst`). The partition's ECO stage (`make part-eco`) repairs that endpoint in its own session, but its detailed routing has so far stopped on pins without access point (`DRT-1231`, `runs/part_eco.rst`). The top of that run (top run 10) routed without violation after 103 overflowing gcells in global routing. Its whole `signoff run` before the ECO stage (run by hand on the routed database) passes routing, DRC, LVS, IR drop (1.13%), structure, rtl and gate simulation, and misses setup (-296 ps), hold (-136 ps), slew, clock port skew and the record. Its clock tree, balanced on placement parasitics, spreads the top's flops from 367 to 575 ps once routed, the likely cause of most timing misses and the next work. The ECO stage took its setup to -36 ps and its hold to -69 ps in its own session, and its detailed routing stops on pins without access point (`runs/top_route.rst`). Top run 10 has the denser grid of `runs/top_ir.rst`, clock nets on M4 to M7 and structure allowances with reasons. Every open miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ It runs the function group of `signoff` on both levels (design, bench, mutants),
 
 Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make picture ODB=... PNG=...`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition, its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition and then the top, and runs the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing). It takes hours and is not part of CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top and its ECO stage), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes hours and is not part of CI. Its first run from a clean clone reached the top's ECO stage in about five hours; the top's ECO routing has not finished yet.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and rumur for the models. `scripts/install.sh` stops the build when one is missing.
 
