@@ -204,3 +204,25 @@ Top run 10 is the top of the same ``make signoff`` run on the clean clone, with 
      - 287.1 mW
 
 Routing, DRC, LVS, IR drop and structure now pass, and the whole run gave 19 passing checks. Timing is much worse than in top run 8. A hold miss of 126 ps at SS between two registers of the same source queue, joined by a scan hop without logic, means that their routed clocks lie that far apart, while the tree's own estimate put every top sink between 379 and 461 ps. The clock tree is balanced on placement parasitics, which top run 9 showed to be 70 to 90 ps early against global routing, and unevenly so; with the clock now on M4 to M7 the gap did not close. The tree has to be balanced on routed or global-route parasitics before timing can close, which is the next work.
+
+The own checks on top run 10 (before its ECO stage) with partition run 8 (``make check-final CHECK_TOP=.../kwb_top/base``, and flat timing with ``scripts/checks/flat_timing.sh`` on the same files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset, final netlists
+     - pass (no control output unknown after reset)
+   * - SLVT share
+     - pass: 7.5% partition, 5.0% top, 6.9% design
+   * - hold cells
+     - fail: 11.54% partition, 12.55% top, 11.78% design
+   * - utilization
+     - pass: partition 56.9% at the floorplan, 66.1% routed; top 61.9% and 63.7%
+   * - clock window, SS
+     - fail: top flops 367.0 to 575.4 ps (skew 208.3 ps), partition pins 222.2 to 244.2 ps; partition sinks 167.9 to 239.2 ps after the pin (skew 71.3 ps) meet theirs
+   * - scan shift, partition alone
+     - pass
+   * - flat timing
+     - fail: setup -295.5 ps (SS func), hold -126.1 ps (SS), -136.0 ps (FF func), every loaded driver annotated
