@@ -222,7 +222,7 @@ The own checks on top run 10 (before its ECO stage) with partition run 8 (``make
      - pass: partition 56.9% at the floorplan, 66.1% routed; top 61.9% and 63.7%
    * - clock window, SS
      - fail: top flops 367.0 to 575.4 ps (skew 208.3 ps), partition pins 222.2 to 244.2 ps; partition sinks 167.9 to 239.2 ps after the pin (skew 71.3 ps) meet theirs
-   * - scan shift, partition alone
+   * - scan shift, partition alone and all 20 chains through both levels
      - pass
    * - flat timing
      - fail: setup -295.5 ps (SS func), hold -126.1 ps (SS), -136.0 ps (FF func), every loaded driver annotated
