@@ -121,4 +121,4 @@ In the clean rebuild the stage took top run 10 from -295.5 to -36.0 ps of setup 
 
     [ERROR DRT-1231] Pin u_steering.g_partition\[1\].u_queue.g_entry\[2\].value_q\[217\]$_DFF_P_/SE does not have access point
 
-The second try, with that flop's nets routed anew, was running when this record was written; the third would route every signal net again.
+The second try, with that flop's nets routed anew, left 48,632, 14,706 and 11,678 violations after its first three passes, about 25 minutes a pass on 12 threads, and was stopped there by hand, so the clean run's ECO variant, its sign-off and its own checks were not reached. An ECO of this size undoes much of the routing; the tree has to be balanced first, so that the ECO stays small.
