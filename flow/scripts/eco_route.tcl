@@ -24,10 +24,7 @@ puts "nets routed anew for pins without access: $rerouted"
 if {[info exists ::env(KWB_ECO_FREE_ALL)] && $::env(KWB_ECO_FREE_ALL)} {
   set rerouted 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+    incr rerouted [kwb_free_net $net]
   }
   puts "every signal net routed anew: $rerouted"
 }
