@@ -54,6 +54,25 @@ proc kwb_arrival {pin_names} {
   return $values
 }
 
+# The same without the derate, which the clock window gives. The flow loads
+# both corners, so the early arrival is the fast corner's and cannot undo the
+# late one: every delay on the way is derated by the SDC's late factor, and
+# the arrival is divided by it. Built on the derated arrival, the pins came
+# 15 ps early (top run 23: 214.7 to 215.7 ps at SS without the derate).
+set stream [open $::env(KWB_SDC)]
+set sdc_text [read $stream]
+close $stream
+if {![regexp -line {^set_timing_derate -late -cell_delay -net_delay ([0-9.]+)$} $sdc_text line ::kwb_late_derate]} {
+  error "no late derate of cells and nets in $::env(KWB_SDC)"
+}
+proc kwb_arrival_undrated {pin_names} {
+  set values {}
+  foreach value [kwb_arrival $pin_names] {
+    lappend values [expr {$value / $::kwb_late_derate}]
+  }
+  return $values
+}
+
 proc kwb_mean {values} {
   set sum 0.0
   foreach value $values {
@@ -134,12 +153,12 @@ set partition_pins {}
 foreach pin $pins {
   lappend partition_pins "[lindex $pin 0]/clk"
 }
-set arrivals [kwb_arrival $partition_pins]
+set arrivals [kwb_arrival_undrated $partition_pins]
 while {[tcl::mathfunc::min {*}$arrivals] < $pin_target - 5.0} {
   kwb_clock_delay $trunk_master $trunk_net $trunk_x $port_y
-  set arrivals [kwb_arrival $partition_pins]
+  set arrivals [kwb_arrival_undrated $partition_pins]
 }
 foreach name $partition_pins arrival $arrivals {
-  puts "partition pin $name: [format %.1f $arrival] ps"
+  puts "partition pin $name: [format %.1f $arrival] ps without derate"
 }
 
