@@ -213,6 +213,8 @@ check-handoff-sdc-case:
 # when the last round stops, or when the routed level has violations or a
 # signal net without wires.
 KWB_ECO_ROUNDS = 4
+# Flops this close to a changed cell have their input nets routed anew.
+KWB_ECO_FREE_UM = 5
 part-eco: KWB_ECO_LEVEL = kwb_part
 part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
 part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
@@ -226,7 +228,7 @@ KWB_ECO_TARGET = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/eco
 KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
   KWB_ECO_TARGET=$(KWB_ECO_TARGET) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
   KWB_SDC=$(KWB_FLOW_ROOT)/flow/$(KWB_ECO_LEVEL)/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
-  KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+  KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) KWB_ECO_FREE_UM=$(KWB_ECO_FREE_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 KWB_ECO_LOG = $(KWB_WORK)/$(KWB_ECO_LEVEL)_eco
 part-eco top-eco:
 	mkdir -p $(KWB_ECO_TARGET)

@@ -78,6 +78,7 @@ check_placement -verbose
 source $::env(KWB_SCRIPTS)/eco_nets.tcl
 set rerouted 0
 set changed 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -87,10 +88,70 @@ foreach inst [$block getInsts] {
     }
   }
   incr changed
+  lappend changed_cells $inst
   incr rerouted [kwb_free_cell_nets $inst]
 }
 puts "cells new, resized or moved: $changed"
 puts "nets routed anew: $rerouted"
+
+# FLOP INPUTS BESIDE THE CHANGES
+# The pins that stopped detailed routing (DRT-1231) were data, scan input and
+# scan enable pins of flops that the ECO left alone, beside a changed cell:
+# on partition run 13 a flop abutting a new hold cell in the row below, and
+# one 2.8 um from another. A flop input whose net is ripped up near a change
+# then has no access point, while the same pin routes when its net starts
+# without wires. So the nets on the D, SI and SE pins of every flop within
+# KWB_ECO_FREE_UM of a changed cell are routed anew as well. Clock nets stay.
+set radius [ord::microns_to_dbu $::env(KWB_ECO_FREE_UM)]
+set bins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $radius}] [expr {[$box yMin] / $radius}]" $inst
+}
+set flops_freed 0
+set flop_nets 0
+set seen {}
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set bx [expr {[$box xMin] / $radius}]
+  set by [expr {[$box yMin] / $radius}]
+  foreach dx {-2 -1 0 1 2} {
+    foreach dy {-2 -1 0 1 2} {
+      set key "[expr {$bx + $dx}] [expr {$by + $dy}]"
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach flop [dict get $bins $key] {
+        if {[dict exists $seen [$flop getName]]} {
+          continue
+        }
+        set fbox [$flop getBBox]
+        set gap_x [expr {max([$fbox xMin] - [$box xMax], [$box xMin] - [$fbox xMax], 0)}]
+        set gap_y [expr {max([$fbox yMin] - [$box yMax], [$box yMin] - [$fbox yMax], 0)}]
+        if {$gap_x > $radius || $gap_y > $radius} {
+          continue
+        }
+        dict set seen [$flop getName] 1
+        incr flops_freed
+        foreach pin {D SI SE} {
+          set iterm [$flop findITerm $pin]
+          if {$iterm eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            incr flop_nets [kwb_free_net $net]
+          }
+        }
+      }
+    }
+  }
+}
+puts "flops within $::env(KWB_ECO_FREE_UM) um of a changed cell: $flops_freed, their input nets routed anew: $flop_nets"
 global_route -end_incremental
 write_db $target/5_eco_placed.odb
 
