@@ -73,7 +73,17 @@ The project's clock report on the global-routing database of top run 23 (top wir
     clock SS design core sinks            sinks 37716  min  380.8  max  457.6  mean  425.1  skew  76.7 ps
     clock FF design core sinks            sinks 37716  min  267.7  max  331.7  mean  299.9  skew  64.0 ps
 
-Every core sink of both levels lies in the window, with a skew of 76.7 ps at SS and 64.0 ps at FF, and the four partition pins lie within 1 ps of each other (214.7 to 215.7 ps). The pins are 15 ps early, because the trunk is built to 230 ps on the flow's estimate, which carries the 5% late derate of the SDC, while the report reads without it. The report fails on those four pins. Building the trunk to 230 ps without the derate is the next change; the routed arrival of the new trunk is still to be measured.
+Every core sink of both levels lies in the window, with a skew of 76.7 ps at SS and 64.0 ps at FF, and the four partition pins lie within 1 ps of each other (214.7 to 215.7 ps). The pins are 15 ps early, because the trunk is built to 230 ps on the flow's estimate, which carries the 5% late derate of the SDC, while the report reads without it. The report fails on those four pins.
+
+The trunk is now built to 230 ps without the derate (``flow/kwb_top/clock_trunk.tcl``). Top run 24 took the undrated arrival as the mean of the late and the early arrival. The flow loads both corners, so the early arrival was the fast corner's, the trunk got more stages than it needed, and the report on that run's global routes put the pins at 263.7 to 264.7 ps. Top run 25 divides the derated arrival at SS by the SDC's late factor (1.05): the flow's estimate gave 230.8 to 231.6 ps, and the report on its global-routing database reads::
+
+    clock SS kwb_top flop                 sinks  9712  min  389.1  max  456.9  mean  421.7  skew  67.8 ps
+    clock SS u_part0                      pin  232.2 ps (target 230 +/- 10 at SS)
+    clock SS u_part0 sinks                sinks  6996  min  396.5  max  471.1  mean  442.8  skew  74.6 ps
+    clock SS design core sinks            sinks 37716  min  389.1  max  471.2  mean  437.1  skew  82.0 ps
+    CHECK PASS clock_report
+
+The four pins lie at 231.3 to 232.3 ps, every core sink inside the window, with 82.0 ps of skew (partition of partition run 13).
 
 Top run 21 cloned every clock gate with more than 40 sinks into gates of at most 40, each at the centre of its part of the flops (37 gates, 157 new gates). The tail came out later, not earlier: 470.5 to 575.9 ps, 546.5 ps at 99%, against 503.9 ps without the clones at the same placement density (top run 20). The tree builder balances gated branches only coarsely, and more gates gave it more of them. The clones were taken out of the flow again.
 
