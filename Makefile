@@ -35,14 +35,11 @@ signoff-function:
 # checks. It takes hours, so CI leaves it out. Every step runs, and the
 # target fails at the end if one of them failed.
 #
-# The routed databases (variant base) are signed off. With KWB_SIGNOFF_ECO=1
-# each level first goes through its ECO stage, the top is built on the
-# partition's ECO variant, and the variants eco are signed off. On top run 10
-# the ECO changed 4,936 cells, and routing the whole level again for them left
-# 17,241 violations after three passes of about 25 minutes. The ECO stages
-# stay out of the default until the top's own tree leaves them little to
-# repair.
-KWB_SIGNOFF_ECO ?= 0
+# Each level goes through its ECO stage after routing, the top is built on the
+# partition's ECO variant, and the variants eco are signed off (partition run
+# 13 and top run 25 closed only there). KWB_SIGNOFF_ECO=0 signs off the routed
+# databases of the variant base instead.
+KWB_SIGNOFF_ECO ?= 1
 KWB_FINAL_VARIANT = $(if $(filter 1,$(KWB_SIGNOFF_ECO)),eco,base)
 KWB_PART_FINAL = build/flow/results/asap7/kwb_part/$(KWB_FINAL_VARIANT)
 KWB_TOP_FINAL = build/flow/results/asap7/kwb_top/$(KWB_FINAL_VARIANT)

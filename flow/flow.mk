@@ -219,16 +219,19 @@ part-eco: KWB_ECO_LEVEL = kwb_part
 part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
 part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
 part-eco: KWB_ECO_THREADS = $(KWB_PART_ECO_THREADS)
+part-eco: KWB_ECO_PART_LEF =
 top-eco: KWB_ECO_LEVEL = kwb_top
 top-eco: KWB_ECO_ORFS = $(KWB_ORFS_TOP)
 top-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_top/pre_grt.tcl
 top-eco: KWB_ECO_THREADS = $(KWB_TOP_THREADS)
+top-eco: KWB_ECO_PART_LEF = $(KWB_VIEWS)/kwb_part.lef
 KWB_ECO_SOURCE = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/$(KWB_VARIANT)
 KWB_ECO_TARGET = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/eco
 KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
   KWB_ECO_TARGET=$(KWB_ECO_TARGET) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
   KWB_SDC=$(KWB_FLOW_ROOT)/flow/$(KWB_ECO_LEVEL)/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
-  KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) KWB_ECO_FREE_UM=$(KWB_ECO_FREE_UM) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+  KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) KWB_ECO_FREE_UM=$(KWB_ECO_FREE_UM) \
+  KWB_ECO_PART_LEF='$(KWB_ECO_PART_LEF)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 KWB_ECO_LOG = $(KWB_WORK)/$(KWB_ECO_LEVEL)_eco
 part-eco top-eco:
 	mkdir -p $(KWB_ECO_TARGET)

@@ -4,6 +4,31 @@ set source $::env(KWB_ECO_SOURCE)
 set target $::env(KWB_ECO_TARGET)
 file mkdir $target
 read_db $source/6_final.odb
+
+# PARTITION ABSTRACT
+# A top routed against an earlier abstract of the partition takes the final
+# one here, so that detailed routing clears its wires off the partition's new
+# obstructions. The abstract is read under a library name of its own, the
+# partitions move to its master and the old master is removed.
+if {$::env(KWB_ECO_PART_LEF) ne ""} {
+  set db [ord::get_db]
+  set old_master [$db findMaster kwb_part]
+  file copy -force $::env(KWB_ECO_PART_LEF) $target/kwb_part_final.lef
+  read_lef -library $target/kwb_part_final.lef
+  set new_master [[$db findLib kwb_part_final] findMaster kwb_part]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $old_master} {
+      if {![$inst swapMaster $new_master]} {
+        error "[$inst getName] does not take the final partition abstract"
+      }
+      incr swapped
+    }
+  }
+  odb::dbMaster_destroy $old_master
+  puts "partitions on the final abstract: $swapped"
+}
+
 define_corners slow fast
 foreach lib $::env(KWB_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -37,9 +62,12 @@ foreach inst [$block getInsts] {
 
 # TIMING REPAIR
 # Hold takes a larger margin, since a partition's hold reads a few ps worse in
-# flat timing than alone. Slew is repaired first, on the extracted wires.
-repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+# flat timing than alone. Slew is repaired first, on the extracted wires, to
+# 80% of the limits: on top run 25 sign-off found 104 pins over the limit at
+# SS where the flow's extraction found 18. With the slews repaired so, setup
+# repair took that top from -42.9 to +6.2 ps, and stopped at -10.1 ps without.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -max_iterations 2000 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
