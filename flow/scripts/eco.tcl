@@ -13,8 +13,10 @@ read_db $source/6_final.odb
 if {$::env(KWB_ECO_PART_LEF) ne ""} {
   set db [ord::get_db]
   set old_master [$db findMaster kwb_part]
-  file copy -force $::env(KWB_ECO_PART_LEF) $target/kwb_part_final.lef
-  read_lef -library $target/kwb_part_final.lef
+  # Not beside the DEF, whose GDS merge reads every LEF in its folder.
+  file mkdir $target/abstract
+  file copy -force $::env(KWB_ECO_PART_LEF) $target/abstract/kwb_part_final.lef
+  read_lef -library $target/abstract/kwb_part_final.lef
   set new_master [[$db findLib kwb_part_final] findMaster kwb_part]
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
