@@ -10,6 +10,8 @@ module kwb_tb;
   localparam int DISABLE_GRACE = 8;   // cycles after the CONTROL write response
   localparam int AXI_TIMEOUT   = 200;
   localparam int DRAIN_WINDOW  = 16;  // cycles a ready line and a credit may wait
+  localparam int PICK_LEAD     = 4;   // drain credit to line, so that the pick meets the line's insert
+  localparam int PICK_TO_DRAIN = 5;   // the line's completion to that pick's drain
 
   // CLOCK
   real         period_ns;
@@ -2247,6 +2249,80 @@ module kwb_tb;
     mask_walk();
   endtask
 
+  // Every queued line sent and completed
+  task automatic wait_lines_in();
+    while (!queues_empty() || model.lane_open[0].size() > 0 || model.lane_open[1].size() > 0)
+      cycles(1);
+  endtask
+
+  function automatic bit drained_from(kwb_line_item item, int slot);
+    return was_drained(item) && item.line.slot == slot;
+  endfunction
+
+  // A drain from a bank queue of two lines in the cycle in which a partial
+  // line enters the bank, in every bank of every partition, and with the
+  // pick one cycle early and one late. In the same cycle the new line goes
+  // straight to the second position, and its full flag and mask must come
+  // from the insert, because the table link of the old tail is stale. Four
+  // full lines before each round, the third to another bank, leave that
+  // link (slot 1) on slot 3, a drained full line, so a state read there
+  // would let the partial line drain without its fetch.
+  task automatic pair_drain_insert();
+    for (int bank = 0; bank < 16; bank++)
+      for (int shift = -1; shift <= 1; shift++) begin
+        kwb_line_item stale [4][4];
+        kwb_line_item heads [4];
+        kwb_line_item seconds [4];
+        kwb_line_item inserts [4];
+        longint start;
+        bit placed = 1'b1;
+        bit aligned = 1'b1;
+
+        // Stale link, every line in before the first drain
+        wait_idle(300, "pair drain");
+        set_all_credits(CREDIT_HOLD);
+        for (int part = 0; part < 4; part++)
+          for (int i = 0; i < 4; i++)
+            stale[part][i] = push_line(part % 2, random_addr(part, i == 2 ? (bank + 1) % 16 : bank));
+        wait_lines_in();
+        cycles(4);
+        set_all_credits(CREDIT_DEMAND);
+        wait_idle(300, "pair drain");
+
+        // Two lines held, then a drain credit and the partial line
+        set_all_credits(CREDIT_HOLD);
+        for (int part = 0; part < 4; part++) begin
+          heads[part] = push_line(part % 2, random_addr(part, bank));
+          seconds[part] = push_line(part % 2, random_addr(part, bank));
+        end
+        wait_lines_in();
+        cycles(4);
+        start = now + 4;
+        for (int part = 0; part < 4; part++) begin
+          inserts[part] = push_line(part % 2, random_addr(part, bank), 32'h00FF_FF00, start + part / 2, 1);
+          credit_at[part].push_back(start + part / 2 + PICK_LEAD + shift);
+        end
+        while (now < start + 24)
+          cycles(1);
+        set_all_credits(CREDIT_DEMAND);
+        wait_idle(300, "pair drain");
+
+        // Slots and timing seen on the ports
+        for (int part = 0; part < 4; part++) begin
+          for (int i = 0; i < 4; i++)
+            placed &= drained_from(stale[part][i], i);
+          placed &= drained_from(heads[part], 0) && drained_from(seconds[part], 1) && drained_from(inserts[part], 2);
+          placed &= was_completed(stale[part][3]) &&
+                    drain_cycle(stale[part][1]) > stale[part][3].line.complete_cycle + PICK_TO_DRAIN;
+          aligned &= was_completed(inserts[part]) &&
+                     drain_cycle(heads[part]) - inserts[part].line.complete_cycle == PICK_TO_DRAIN + shift;
+        end
+        model.check("scenario", placed && aligned,
+                    $sformatf("pair drain in bank %0d, shift %0d: %0s", bank, shift,
+                              placed ? "head drain not in its planned cycle" : "slots or stale link not as planned"));
+      end
+  endtask
+
   // Partial lines, fetches and merges
   task automatic test_partial();
     logic [23:0] pool [24];
@@ -2380,6 +2456,7 @@ module kwb_tb;
         push_return(part, 1'b0, reads[i].tag, now + 2 + i);
       wait_idle(300, "bank pairs");
     end
+    pair_drain_insert();
     fetch_delay_min = 1;
     fetch_delay_max = 12;
 
