@@ -220,11 +220,13 @@ part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
 part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
 part-eco: KWB_ECO_THREADS = $(KWB_PART_ECO_THREADS)
 part-eco: KWB_ECO_PART_LEF =
+part-eco: KWB_ECO_SHIFT_SDC =
 top-eco: KWB_ECO_LEVEL = kwb_top
 top-eco: KWB_ECO_ORFS = $(KWB_ORFS_TOP)
 top-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_top/pre_grt.tcl
 top-eco: KWB_ECO_THREADS = $(KWB_TOP_THREADS)
 top-eco: KWB_ECO_PART_LEF = $(KWB_VIEWS)/kwb_part.lef
+top-eco: KWB_ECO_SHIFT_SDC = $(KWB_FLOW_ROOT)/flow/kwb_top/shift.sdc
 KWB_ECO_SOURCE = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/$(KWB_VARIANT)
 KWB_ECO_TARGET = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/eco
 KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
@@ -241,7 +243,11 @@ part-eco top-eco:
 	fast="$$($(KWB_ECO_ORFS) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" $(KWB_ECO_ENV) \
 	  openroad -threads $(KWB_ECO_THREADS) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco.tcl \
-	  > $(KWB_ECO_LOG).log 2>&1
+	  > $(KWB_ECO_LOG).log 2>&1 $(if $(KWB_ECO_SHIFT_SDC),&& \
+	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" KWB_ECO_PASS=shift \
+	  KWB_ECO_SHIFT_SDC=$(KWB_ECO_SHIFT_SDC) $(KWB_ECO_ENV) \
+	  openroad -threads $(KWB_ECO_THREADS) -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/eco.tcl \
+	  > $(KWB_ECO_LOG)_shift.log 2>&1)
 	fill="$$($(KWB_ECO_ORFS) -s print-FILL_CELLS | sed -n 's/^[A-Z_]*: //p')"; \
 	KWB_FILL_CELLS="$$fill" KWB_ECO_LEVEL=$(KWB_ECO_LEVEL) KWB_ECO_LOG=$(KWB_ECO_LOG) \
 	  KWB_ECO_THREADS=$(KWB_ECO_THREADS) KWB_ECO_ROUNDS=$(KWB_ECO_ROUNDS) $(KWB_ECO_ENV) \

@@ -37,8 +37,10 @@ finish() {
 }
 
 # FUNCTION AND PLACEMENT
-start function_part signoff run signoff/kwb_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_part
-start function_top signoff run signoff/kwb_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_top
+# Four cores each: at the default, one mutant bench of a trial on a loaded
+# machine did not start (prlimit: Text file busy).
+start function_part signoff run signoff/kwb_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_part
+start function_top signoff run signoff/kwb_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_kwb_top
 start part_place make --no-print-directory ci-part-place
 start top_synth make --no-print-directory ci-top-synth
 start proof make --no-print-directory proof

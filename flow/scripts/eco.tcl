@@ -1,16 +1,23 @@
 # DESIGN
-# The routed database with the flow's extraction at both corners.
+# The routed database with the flow's extraction at both corners. A second
+# pass in shift mode (KWB_ECO_PASS=shift) starts from the first pass's
+# result, whose new and changed nets have no extraction yet.
 set source $::env(KWB_ECO_SOURCE)
 set target $::env(KWB_ECO_TARGET)
+set pass [expr {[info exists ::env(KWB_ECO_PASS)] ? $::env(KWB_ECO_PASS) : "func"}]
 file mkdir $target
-read_db $source/6_final.odb
+if {$pass eq "shift"} {
+  read_db $target/5_eco_placed.odb
+} else {
+  read_db $source/6_final.odb
+}
 
 # PARTITION ABSTRACT
 # A top routed against an earlier abstract of the partition takes the final
 # one here, so that detailed routing clears its wires off the partition's new
 # obstructions. The abstract is read under a library name of its own, the
 # partitions move to its master and the old master is removed.
-if {$::env(KWB_ECO_PART_LEF) ne ""} {
+if {$pass eq "func" && $::env(KWB_ECO_PART_LEF) ne ""} {
   set db [ord::get_db]
   set old_master [$db findMaster kwb_part]
   # Not beside the DEF, whose GDS merge reads every LEF in its folder.
@@ -29,6 +36,8 @@ if {$::env(KWB_ECO_PART_LEF) ne ""} {
   }
   odb::dbMaster_destroy $old_master
   puts "partitions on the final abstract: $swapped"
+  source $::env(KWB_SCRIPTS)/partition_power.tcl
+  kwb_cut_power_over_partitions [ord::get_db_block]
 }
 
 define_corners slow fast
@@ -39,13 +48,20 @@ foreach lib $::env(KWB_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(KWB_SDC)
+if {$pass eq "shift"} {
+  read_sdc $::env(KWB_ECO_SHIFT_SDC)
+  # OpenSTA passes no edge through a clock gate whose test enable is held at
+  # 1, so with test_mode held the registers behind the clk_reg divider are
+  # not timed here, while sign-off times them. Both values are timed instead.
+  unset_case_analysis [get_ports test_mode]
+} else {
+  read_sdc $::env(KWB_SDC)
+}
 source $::env(KWB_SCRIPTS)/stage_setup.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $source/6_final.spef
 }
 set_dont_use $::env(KWB_DONT_USE)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -68,8 +84,20 @@ foreach inst [$block getInsts] {
 # 80% of the limits: on top run 25 sign-off found 104 pins over the limit at
 # SS where the flow's extraction found 18. With the slews repaired so, setup
 # repair took that top from -42.9 to +6.2 ps, and stopped at -10.1 ps without.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -max_iterations 2000 -verbose
+# The shift pass repairs hold alone. Sign-off's shift mode times the AXI4-Lite
+# inputs against the mean arrival of all registers, while their registers sit
+# on the later clk_reg tree (top run 25's ECO: 8 endpoints, -22.7 ps at FF),
+# and the func mode cannot show that. Timed so on top run 25's ECO, 8
+# endpoints lay under 10 ps and 429 under 12 ps.
+if {$pass eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -max_iterations 2000 -verbose
+}
+
+# The delay cells serve hold only. Freed for the slew repair, they stood as
+# repeaters on long nets of top run 25's first ECO (HB1xp67 driving 39 fF,
+# 765 ps of slew).
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
