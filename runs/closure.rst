@@ -15,8 +15,11 @@ Runs of this record:
 - Top run 21: top run 20 with the large clock gates cloned by location.
 - Top run 22: the placement of top run 19, hold repaired at the clock tree step and slew at global routing.
 - Top run 23: top run 22 with setup also repaired on global routes.
+- Partition run 13's ECO: the ECO stage on partition run 13 with the input nets of flops beside each change routed anew. Signed off.
+- Top run 24: the placement of top run 19 with the trunk built on the mean of late and early arrival.
+- Top run 25: the same with the trunk built to 230 ps without the derate, routed to GDS (views of partition run 11), then the ECO stage with the final partition's abstract and views.
 
-Pictures: ``runs/kwb_top_run17_cts.png`` (top run 17 after the clock step, one macro row), ``runs/kwb_top_run22_grt.png`` and ``runs/kwb_top_run22_clock.png`` (top run 22 at global routing, with its clock nets and the trunk).
+Pictures: ``runs/kwb_top_run17_cts.png`` (top run 17 after the clock step, one macro row), ``runs/kwb_top_run22_grt.png`` and ``runs/kwb_top_run22_clock.png`` (top run 22 at global routing, with its clock nets and the trunk), ``runs/kwb_top_run25_eco.png`` and ``runs/kwb_top_run25_eco_clock.png`` (top run 25 after its ECO).
 
 Before the closure runs
 -----------------------
@@ -130,12 +133,83 @@ The scan outputs missed by 49.0 ps on the placement estimate (``scan_out[18]``, 
 ECO on the routed database
 --------------------------
 
-The ECO stage now routes only the nets that it changed (``flow/scripts/eco_route.sh``). On partition run 11 it changed 94 cells, routed 193 nets in one round of 31 minutes on 8 threads, kept the wires of 33,766 of 34,303 nets and took hold from -8.8 to +0.6 ps on the flow's extraction (setup +2.8 to +7.0 ps). A round that stops on a pin without access point frees that pin's nets and routes again. On partition run 13 (setup -5.1 ps and hold -1.8 ps at sign-off, one endpoint each) the stage repaired setup to +5.2 ps on the flow's extraction and hold at 207 endpoints with 185 cells. Its first round, at 6 threads, stopped after 28 minutes on the scan input of ``u_ingress.return1_data[149]`` (DRT-1231), and the second, with that pin's net freed, after 27 minutes on the scan input of ``u_address_table.g_entry[19].addr[20]``. Both pins are scan inputs of flops that the ECO left alone. The third round had not ended when this record was written, so the partition of this build is not signed off. Freeing the scan nets around each changed cell before the first round is the next thing to try.
+The ECO stage now routes only the nets that it changed (``flow/scripts/eco_route.sh``). On partition run 11 it changed 94 cells, routed 193 nets in one round of 31 minutes on 8 threads, kept the wires of 33,766 of 34,303 nets and took hold from -8.8 to +0.6 ps on the flow's extraction (setup +2.8 to +7.0 ps). A round that stops on a pin without access point frees that pin's nets and routes again. On partition run 13 (setup -5.1 ps and hold -1.8 ps at sign-off, one endpoint each) the stage repaired setup to +5.2 ps on the flow's extraction and hold at 207 endpoints with 185 cells. Its first round, at 6 threads, stopped after 28 minutes on the scan input of ``u_ingress.return1_data[149]`` (DRT-1231), and the second, with that pin's net freed, after 27 minutes on the scan input of ``u_address_table.g_entry[19].addr[20]``. Both pins are scan inputs of flops that the ECO left alone, the first one on a flop that abuts a new hold cell in the row below, the second 2.8 um from another.
+
+The stage now also routes anew the nets on the D, SI and SE pins of every flop within 5 um of a changed cell (``KWB_ECO_FREE_UM``). On partition run 13 that was 2,048 flops and 3,670 nets, so the first round started with 4,046 nets without wires. It routed them in one round of 42 minutes on 6 threads (violations after each pass: 4,779, 610, 546, 2, then 0), and the routed check passed. The sign-off of that ECO variant::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... cell_area_um2=5516.8 wire_length_um=2.8426e+05 power_mw=47.699 period_ns=0.941 setup_slack_ns=0.005185 hold_slack_ns=0.008484 ...
+    SIGNOFF PASS kwb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures are recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Partition run 13
+     - Its ECO
+   * - setup at SS
+     - -5.1 ps, one endpoint
+     - +5.2 ps
+   * - hold at FF
+     - -1.8 ps, one endpoint
+     - +8.5 ps
+   * - cell area
+     - 5,497.9 um2
+     - 5,516.8 um2
+   * - power at SS
+     - 47.7 mW
+     - 47.7 mW
+
+Top run 25
+----------
+
+Top run 25 is the placement of top run 19 with the trunk built to 230 ps without the derate and the views of partition run 11. Its global routing ended with 13 overflow after ten passes (0 in top run 24 from the same placement), setup -11.7 ps and hold -27.0 ps. Detailed routing took 43 minutes on 14 threads and 32.8 GB, with 23,990, 7,107, 6,004, 305, 5 and 0 violations after its passes.
+
+Sign-off's timing groups on the routed top, with the partition of partition run 13's ECO::
+
+    fail setup/func/SS: -0.05082 ns, u_read_steering.entry_valid_q[11] to u_read_steering.entry_match_more_q[11]; 19 of 22775 endpoints miss
+    fail hold/func/FF: -0.031817 ns, ing0_tag[3] to g_lane[0].u_fifo.port_word_q[315]; 126 of 22775 endpoints miss
+    fail hold/shift/FF: -0.032006 ns, ing0_tag[3] to g_lane[0].u_fifo.port_word_q[315]; 137 of 32533 endpoints miss
+    fail slew/func/SS: 104 pins over; worst _46598_/B1 0.367 ns (at most 0.32)
+    fail slew/func/TT (clock pins): 60.264 ps (at most 60), u_read_steering.g_entry[11].lines_q[1]; 2 of 9759 pins over
+
+The ECO stage was run on it four times. Each try found a fault of the stage itself, which was fixed before the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What it did
+     - What sign-off found, and the change that followed
+   * - 1
+     - setup repair stopped at -10.1 ps on the flow's extraction; stopped by hand
+     - slew repair before setup, to 80% of the limits: setup then reached +6.2 ps in 47 seconds on a copy of the session
+   * - 2
+     - final partition abstract, slew repair (202 buffers), setup +6.2 ps, 739 hold cells, 18,937 nets routed to 0 violations in one round of 32 minutes
+     - 266 slew misses (the delay cells, freed for hold repair at the start of the session, served as repeaters: an HB1xp67 drove 39 fF at 765 ps), setup -240 ps, scan output -290 ps; hold in shift mode -22.7 ps at 8 AXI4-Lite inputs; 8 shorts of the top's M6 supply stripes to partition wires, one VDD to VSS short through the partitions, 4 M6 spacing and 1 M6 bend errors
+   * - 3
+     - delay cells barred until hold repair; a second pass repairs hold in shift mode (8 endpoints, 8 cells); the top's M6 stripes cut around the partition's wires (88 cuts, 76 vias, 4 floating pieces dropped, done here on the routed database); 18,908 nets routed to 0 violations in 39 minutes
+     - hold passes in both modes at every corner, routing, LVS and IR drop pass; setup -71.7 ps at SS (25 endpoints, read steering), scan output -31.9 ps, 110 slew misses at SS (worst 476 ps), which the flow's own extraction of the routed result shows as well
+   * - 4
+     - the same stage on the result of try 3
+     - see below
+
+The shorts came from the partition's ECO. The top's M6 stripes run across the partitions over their own M6 straps, and the top's grid was built around the abstract of partition run 11. Partition run 13's ECO routed some wires on M6 where a stripe of the top passes over a gap in the partition's straps. The ECO stage now reads the final abstract and cuts the top's stripes around such wires (``flow/scripts/partition_power.tcl``), so the stripes and vias on the pins stay. A proper fix keeps partition wires off the stripe tracks. A top built on the final views from its floorplan, as ``make signoff`` does, builds its grid around the final abstract to begin with.
+
+The shift-mode hold misses are the AXI4-Lite inputs, which sign-off's shift mode times against the mean arrival of all registers while their registers sit on the later ``clk_reg`` tree (314 ps at FF against a reference of 273 ps). With ``test_mode`` held at 1, OpenSTA passes no edge through the divider's clock gate, so the flow did not time these registers at all. The shift pass times both values of ``test_mode``, in which 8 endpoints lay under 10 ps and 429 under 12 ps.
+
+The slew misses after try 3 lie on nets that the stage routed anew. It routes the input nets of every flop within 5 um of a changed cell, 16,717 nets on the top for 1,082 changed cells, and those routes came out longer than the estimate that the repair had used.
+
+Own checks on the result of try 3 (``make check-final``): hold cells 9.15% of the top's cell area and 5.78% of the whole design (pass), Vt mix and utilization pass, the four-state check on the netlists passes. The clock report misses one target: the four partition pins lie at 216.2, 222.7, 224.5 and 223.2 ps at SS, so the first is 3.8 ps early against 230 +/- 10, while every core sink of both levels lies at 381.3 to 463.5 ps with a skew of 82.2 ps. The routed trunk is 7 to 15 ps faster than its estimate on global routes (231.3 to 232.3 ps). Flat timing reads setup -115.8 ps at SS inside partition 0 (``u_bank_queues.fetch_ready[3]``) and hold -2.3 ps at SS at the top's drain data registers of partition 2; neither shows in sign-off, which times the partitions through their views.
 
 Not done
 --------
 
-- Top run 23 was the first to start detailed routing (30,201 violations after the first pass, 7,180 after the second). It was stopped there, because with the partition's ECO beside it the machine had 3 GB of its 48 GB left, and the partition's sign-off came first. No top of this build is routed, extracted or signed off.
-- Routed slew, clock pin slew and the routed arrival of the trunk are not measured in this build.
+- Top run 23 was the first to start detailed routing (30,201 violations after the first pass, 7,180 after the second). It was stopped there, because with the partition's ECO beside it the machine had 3 GB of its 48 GB left.
+- Top run 25 was routed on the views of partition run 11, not on those of the signed-off partition, and its grid was cut by the ECO stage rather than built around the final abstract. A top run from the floorplan on the final views (``make signoff``) was not run in this session.
+- The trunk target on the estimate is not yet raised by the 7 to 15 ps that routing takes off it.
 - The first global routing step of top run 23 stopped with a Tcl parse error (missing close-bracket) right after its slew repair. Its script had been edited, one comment line shorter, while the run was going; the same block ran whole on top run 22's database in a session of its own, and the step was run again unchanged.
 - The read-ahead FIFO changes behaviour with ``test_mode`` raised while lines are held, and is not in the design.

@@ -326,6 +326,16 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 0
      - 0 router violations, DRC and LVS pass; static drop 0.59% VDD, 0.61% VSS
      - see the closure record
+   * - part 13 ECO
+     - partition
+     - as part 13, ECO stage of 7eaf566 (nets of flops within 5 um of a changed cell routed anew)
+     - ECO on the routed database of part 13, one routing round of 42 minutes on 6 threads, sign-off: SIGNOFF PASS, recorded
+     - +5.2 ps (sign-off, SS)
+     - 0
+     - +8.5 ps (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass; static drop 0.58%
+     - 5,516.8 um2 (186 cells changed, 185 of them hold cells)
    * - top 17
      - top
      - 1f8c91c and the views of part 11, flow of 5b3e32f with the trunk over the partitions and slew and hold repaired on global routes
@@ -396,3 +406,23 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 0
      - see the closure record
      - 239 cells resized by the setup repair, 206 of them to a faster Vt
+   * - top 24
+     - top
+     - as top 23 from its placement, trunk built on the mean of late and early arrival
+     - clock tree step and global routing
+     - -10.8 ps on global routes, one endpoint
+     - -10.8 ps
+     - -15.9 ps on global routes
+     - 0
+     - not run
+     - partition pins 263.7 to 264.7 ps at SS on global routes (own clock report)
+   * - top 25
+     - top
+     - as top 24, trunk built to 230 ps without the derate (39172d5), views of part 11
+     - clock tree step to GDS (detailed routing 43 minutes on 14 threads), sign-off's timing groups, then the ECO stage four times (``runs/closure.rst``)
+     - -50.8 ps (sign-off, SS) routed; -71.7 ps after the third ECO
+     - -0.36 ns routed
+     - -31.8 ps (sign-off, FF) routed; passes after the third ECO
+     - 13 after ten passes
+     - 0 router violations; after the third ECO routing and LVS pass
+     - hold cells 9.15% of 7,672.6 um2 after the third ECO

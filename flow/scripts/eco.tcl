@@ -17,8 +17,10 @@ if {$pass eq "shift"} {
 # one here, so that detailed routing clears its wires off the partition's new
 # obstructions. The abstract is read under a library name of its own, the
 # partitions move to its master and the old master is removed.
-if {$pass eq "func" && $::env(KWB_ECO_PART_LEF) ne ""} {
-  set db [ord::get_db]
+set db [ord::get_db]
+if {[$db findLib kwb_part_final] ne "NULL"} {
+  puts "partitions already on the abstract read by an earlier ECO"
+} elseif {$pass eq "func" && $::env(KWB_ECO_PART_LEF) ne ""} {
   set old_master [$db findMaster kwb_part]
   # Not beside the DEF, whose GDS merge reads every LEF in its folder.
   file mkdir $target/abstract
