@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Top kwb_top of top run 25 after its ECO: four partitions in a row, landing macros in two groups in the north band, cells drawn without the power grid](runs/kwb_top_run25_eco.png)
 
-**Status: the partition is signed off; the top is not.** Both levels were built again in this build from the RTL of commit 1f8c91c. The partition of partition run 13, after its ECO stage, passes every sign-off check (SIGNOFF PASS, recorded in `runs/signoff.csv`): setup +5.2 ps at SS, hold +8.5 ps at FF, static drop 0.58%, hold cells 4.6% of its cell area. The top (top run 25, landing macros in two groups, trunk to the partition pins built to 230 ps without the derate) is routed to GDS and taken through the ECO stage. After its third ECO, hold passes in both modes at every corner, and routing, LVS and static drop pass, but setup misses by 71.7 ps at SS in the read steering, one scan output by 31.9 ps, and 110 pins exceed the slew limit at SS, all on nets that the ECO routed anew (`runs/closure.rst`). A fourth ECO was run on that result; its figures are in the closure record where they exist. Every open item of the top stands in `signoff/pending`.
+**Status: the partition is signed off; the top is not.** Both levels were built again in this build from the RTL of commit 1f8c91c. The partition of partition run 13, after its ECO stage, passes every sign-off check (SIGNOFF PASS, recorded in `runs/signoff.csv`): setup +5.2 ps at SS, hold +8.5 ps at FF, static drop 0.58%, hold cells 4.6% of its cell area. The top (top run 25, landing macros in two groups, trunk to the partition pins built to 230 ps without the derate) is routed to GDS and was taken through the ECO stage four times. After the fourth, sign-off ends SIGNOFF OPEN: hold passes in both modes at every corner, and routing, DRC, LVS, static drop, scan outputs and every function check pass, but setup misses by 28.2 ps at SS at 10 read steering endpoints, 39 pins exceed the slew limit at SS, and 2 clock pins exceed the clock slew limit at TT (`runs/closure.rst`). Every open item of the top stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,19 +24,19 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Partition setup at SS, hold at FF, both modes | 0 ps or better | +5.2 ps setup, +8.5 ps hold (partition run 13's ECO; -5.1 and -1.8 ps before it) | sign-off, partition run 13 and its ECO |
 | Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 169.0 to 240.9 ps, skew 71.9 ps (routed, SS; three macro clock pins 0.2 to 0.9 ps over) | `scripts/checks/clock_report.sh`, partition run 9 |
 | Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 379.1 to 460.8 ps (the tree builder's last balancing round, SS) | flow log of top run 10 |
-| Partition pin arrival | 230 ps within 10 ps | 216.2, 222.7, 224.5 and 223.2 ps routed (top run 25 after its third ECO, SS; the first 3.8 ps early); 231.3 to 232.3 ps on its global routes | `make check-final` clock report, top run 25 |
-| Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 381.3 to 463.5 ps, skew 82.2 ps at SS (top run 25 after its third ECO); 394.8 to 501.5 ps, skew 106.7 ps in top run 15 | `make check-final` clock report, top runs 25 and 15 |
+| Partition pin arrival | 230 ps within 10 ps | 216.4, 223.0, 224.5 and 223.2 ps routed (top run 25 after its fourth ECO, SS; the first 3.6 ps early); 231.3 to 232.3 ps on its global routes | `make check-final` clock report, top run 25 |
+| Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 381.5 to 463.6 ps, skew 82.1 ps at SS (top run 25 after its fourth ECO); 394.8 to 501.5 ps, skew 106.7 ps in top run 15 | `make check-final` clock report, top runs 25 and 15 |
 | Top clock: top sinks on global-route parasitics (derated) | (estimate; 478 ps derated maps to about 420 ps extracted) | 472.5, 476.9, 485.9, 502.0, 509.2 ps at 0, 1, 50, 99 and 100% (top run 22; 467.9 to 616.5 ps in top run 17 with the macros in one row, 471.1 to 542.4 ps in top run 15) | global routing step, top runs 22, 17 and 15 |
-| Hold buffers | under 10% of cell area | 4.61% partition, 9.15% top, 5.78% whole design (partition run 13's ECO, top run 25 after its third ECO); 11.6%, 11.9% and 11.6% in partition run 9 and top run 15 | `make check-final` hold buffer check |
+| Hold buffers | under 10% of cell area | 4.61% partition, 9.18% top, 5.79% whole design (partition run 13's ECO, top run 25 after its fourth ECO); 11.6%, 11.9% and 11.6% in partition run 9 and top run 15 | `make check-final` hold buffer check |
 | SLVT share of cells | at most 28% | 7.5% partition, 5.4% top, 7.0% whole design (routed) | `make check-vt`, partition run 9 and top run 15 |
-| Static IR drop | 0.8% partition, 1.2% top | 0.58% partition (partition run 13's ECO); the top passes (top run 25 after its third ECO) | sign-off |
+| Static IR drop | 0.8% partition, 1.2% top | 0.58% partition (partition run 13's ECO); the top passes (top run 25 after its fourth ECO) | sign-off |
 | Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 13's ECO |
 | Partition power at SS | (estimate) | 47.7 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 13's ECO |
 | Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and 33,910 | sign-off size check, partition run 9 and top run 15 |
 | Top global routing | no overflow | 0 after ten passes with the landing macros in two groups (top runs 20 and 22); 1,826 in top run 17 with one row and read queues of eight entries; 101 gcells in top run 15 | global routing step, top runs 17 to 22 |
-| Top setup at SS, hold at FF | 0 ps or better | -71.7 ps setup (25 endpoints, read steering), scan output -31.9 ps, hold passes in both modes (top run 25 after its third ECO); -50.8 and -31.8 ps routed before the ECO; -187.0 and -42.2 ps in top run 15 | sign-off, top run 25 |
-| Top IR drop, power at SS | 1.2%, (estimate) | 1.03% VDD, 1.13% VSS; 287.3 mW with each partition at 47.83 mW (top run 14's 95.8 mW left the partitions out, `runs/top_route.rst`) | sign-off, top run 15 |
-| Top routing, DRC, LVS | no violation | 0 router violations, DRC (deck on 176 of the 880 windows that sign-off draws) and LVS pass | sign-off, top runs 14 and 15 |
+| Top setup at SS, hold at FF | 0 ps or better | -28.2 ps setup (10 endpoints, read steering), hold and scan outputs pass in both modes (top run 25 after its fourth ECO); -50.8 and -31.8 ps routed before the ECO; -187.0 and -42.2 ps in top run 15 | sign-off, top run 25 |
+| Top IR drop, power at SS | 1.2%, (estimate) | 1.11% VDD, 1.17% VSS; 288.2 mW with each partition at 47.7 mW (top run 25 after its third and fourth ECO) | sign-off, top run 25 |
+| Top routing, DRC, LVS | no violation | 0 router violations, DRC (deck on 176 of the 880 windows that sign-off draws) and LVS pass (top run 25 after its third ECO; 8 supply shorts, 4 M6 spacing and 1 M6 bend error after its second, before the stripe cut) | sign-off, top run 25 |
 | RTL against the top's final netlist | equal | pass | sign-off rtl check, top runs 14 and 15 |
 
 ## Known weaknesses
@@ -44,11 +44,11 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Mutant 17 of the partition's draw (`insert_here[2]` stuck at 1 where the head slot of bank 2 takes an insert) survives every bench run. `make proof` proves by k-induction (SymbiYosys, smtbmc with z3) that no output of the bank queues can show it, given that no bank is offered a 65th line, which a second proof shows for the ingress. That second proof assumes that the steering queue presents a line only in the cycle after the partition's ready, which was read in the RTL and not proved. The sign-off's own proof stays undecided (`formal/README.md`).
 - A clock gate that loses its test enable is caught only on the partitions' address gates (the `registers` run fills every slot, raises `test_mode` and expects every held line to miss). The other gates are not checked, and scan shift is left to the project's own scan check on the netlists.
 - The partition's setup margin is a few ps either way: +2.1 ps in partition run 9, -5.1 ps at one endpoint in partition run 13 before its ECO, +5.2 ps after it. The thread count is fixed, and the ECO stage repairs such endpoints on the routed database.
-- The ECO stage routes anew the input nets of every flop within 5 um of a changed cell, because detailed routing stopped on such pins without access point (DRT-1231). On the top that was 16,717 nets for 1,082 changed cells, and the new routes came out longer than the estimate the repair had used: after the third ECO of top run 25, 110 pins exceed the slew limit and setup misses by 71.7 ps.
+- The ECO stage routes anew the input nets of every flop within 5 um of a changed cell, because detailed routing stopped on such pins without access point (DRT-1231). On the top that was 16,717 nets for 1,082 changed cells, and the new routes came out longer than the estimate the repair had used: after the third ECO of top run 25, 110 pins exceeded the slew limit and setup missed by 71.7 ps; after the fourth, 39 pins (behind small repeaters that the slew repair sized on the estimate) and 28.2 ps.
 - Top run 25 was routed on the views of partition run 11. Its ECO reads the signed-off partition's abstract and cuts the top's M6 supply stripes around the partition wires that the partition's ECO put under them (`flow/scripts/partition_power.tcl`). The partition's own flow does not yet keep M6 wires off the top's stripe tracks.
 - The shift-mode hold of the AXI4-Lite inputs is not seen with `test_mode` held at 1, because OpenSTA passes no edge through a clock gate whose test enable is held. The ECO's shift pass times both values of `test_mode` instead.
-- The trunk is built to 230 ps on the flow's estimate, and routing takes 7 to 15 ps off it: the first partition pin of top run 25 lies 3.8 ps before the window.
-- Flat timing (`make check-flat-timing`) reads setup -115.8 ps inside partition 0 and hold -2.3 ps at the top's drain data registers, neither of which sign-off shows through the partition's views; the cause is not found.
+- The trunk is built to 230 ps on the flow's estimate, and routing takes 7 to 15 ps off it: the first partition pin of top run 25 lies 3.6 ps before the window.
+- Flat timing (`make check-flat-timing`) reads setup -93.6 ps inside partition 0 and hold -2.2 ps at the top's drain data registers, neither of which sign-off shows through the partition's views; the cause is not found.
 - One mutant bench of a CI trial on a loaded machine did not start (`prlimit: ... Text file busy`), a fault of the sign-off command's runner. CI now runs the function group on four cores a level.
 - Every miss of the top stands in `signoff/pending` with its figure.
 
