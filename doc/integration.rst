@@ -3,7 +3,7 @@ Kapuas-WB integration notes
 
 Kapuas-WB is handed to chip integration as one hard block, ``kwb_top``, 400 x 220 um. It holds four instances of the hardened partition ``kwb_part`` in a row and 30 two-port 64x64 macros (``fakeregfile_64x64``), ten of them the landing macros of the two lanes in the top's north band and five in each partition. These notes give what the chip needs to place, clock, reset, test, supply and time the block. The ports and their protocols are in the Kapuas-WB interface, and the top's port budgets and the clock window in the Kapuas-WB specification (Port budgets, Clocking).
 
-The figures below come from the last routed databases, top run 15 built on partition run 9. The partition is signed off and the top is not. Top run 15 misses setup by 187.0 ps at SS and hold by 42.2 ps at FF, has 384 pins over the slew limit of 320 ps at SS and 64.1 ps of clock-pin slew at TT against 60 ps, and brings two partition clock pins 30 ps late. The README lists these misses with the rest of the targets.
+The figures below come from the best routed databases of this build, top run 25 after its fourth ECO built on partition run 13's ECO. The partition is signed off and the top is not: it misses setup by 28.2 ps at SS at 10 read steering endpoints, has 39 pins over the slew limit of 320 ps at SS and 2 clock pins over the clock-pin slew limit of 60 ps at TT, and its first partition clock pin lies 3.6 ps before its window. The README lists these misses with the rest of the targets.
 
 Views
 -----
@@ -58,7 +58,7 @@ Estimates
 Some figures rest on assumptions rather than on models of the silicon:
 
 - The macro has only a typical view (TT, 0.70 V, 25 C). It is read at every corner, with its cell delays derated by 10% early and late instead of the 5% on cells and nets. Every path into or out of a macro is therefore an estimate at SS and FF, and so are the arcs of both levels' views that reach one.
-- Power counts each macro at 1.5 mW. The block's 287.3 mW at SS (top run 15, each partition at 47.83 mW) is an estimate, and the IR drop figures follow from it.
+- Power counts each macro at 1.5 mW. The block's 288.2 mW at SS (top run 25, each partition at 47.7 mW) is an estimate, and the IR drop figures follow from it.
 - The bump sites are assumed, as the power section describes.
 
 Placement and routing
@@ -77,16 +77,16 @@ Entry and trunk
 ``clk`` enters on M4 at the middle of the west edge. Two trees start at the port, both finished by the top's clock step (``flow/kwb_top/clock_trunk.tcl``) after the tree builder:
 
 - The top's own tree clocks the top's flops and the landing macros. A chain of ``BUFx16f_ASAP7_75t_SL`` buffers at its root, next to the port, delays it until the mean of its sinks reaches 420 ps on the placement estimate, and the global routing step balances it again on global-route parasitics. ``clk_reg``, the register block's clock, leaves the clock gate of ``kwb_clock_divider`` on an early tap of this tree.
-- The partition trunk is an H-tree of ``BUFx16f_ASAP7_75t_SL`` buffers to the four partition clock pins, which sit on M5 at the middle of each partition's north edge. In top run 15 it runs north from the port, then east in the north band 2 um above the partition row to the middle of the row, out to the middle of each pair and to a buffer just above each pin, with a buffer at most every 120 um. Delay buffers at its root hold the earliest pin at 225 ps or later on the placement estimate.
+- The partition trunk is an H-tree of ``BUFx16f_ASAP7_75t_SL`` buffers to the four partition clock pins, which sit on M5 at the middle of each partition's north edge. It runs over the partitions on M6 and M7 with its buffers in the channels between them: east to the middle channel, back out to the middle of each pair, then to a buffer just above each pin, every branch from the fork of the same shape. Delay buffers at its root hold the earliest pin at 225 ps or later on the placement estimate at SS without the derate.
 
-Routed and extracted, top run 15 brings the west pair of partition pins to 234 ps and the east pair about 30 ps later, because the net from the trunk's fork climbs out of the crowded strip above the partition row. The clock tree record (Top run 15) traces it stage by stage.
+Routed and extracted, top run 25 brings the pins to 216.4 to 224.5 ps at SS, 7 to 15 ps earlier than the estimate on global routes, so ``u_part0`` lies 3.6 ps before the 230 ± 10 ps window and within the 25 ps that the requirements allow.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The figures count from the ``clk`` port, routed and extracted without derate. The clock insertion delay report gives them by instance and by macro group.
 
-.. list-table:: Insertion delay, top run 15 with partition run 9 (ps)
+.. list-table:: Insertion delay, top run 25 after its fourth ECO with partition run 13's ECO (ps)
    :header-rows: 1
 
    * - Sinks
@@ -96,26 +96,26 @@ The figures count from the ``clk`` port, routed and extracted without derate. Th
      - FF
    * - partition clock pins
      - 230 ± 10 at SS
-     - 234.0 to 260.6
-     - 194.5 to 219.8
-     - 173.9 to 198.3
+     - 216.4 to 224.5
+     - 179.7 to 187.8
+     - 160.6 to 168.7
    * - partition sinks, after the pin
      - 160 to 240 at SS
-     - 169.0 to 240.9
-     - 131.2 to 193.5
-     - 111.7 to 170.7
+     - 165.1 to 239.1
+     - 127.9 to 191.5
+     - 108.8 to 168.0
    * - every core sink of both levels
      - 380 to 480 at SS, at most 595
-     - 394.8 to 501.5, mean 446.5
-     - 313.1 to 413.3, mean 362.0
-     - 268.8 to 369.0, mean 318.5
+     - 381.5 to 463.6, mean 431.8
+     - 307.5 to 384.1, mean 348.8
+     - 269.4 to 348.6, mean 306.1
    * - ``clk_reg`` sinks
      - at most 715
-     - 428.7 to 434.1
-     - 342.8 to 347.9
-     - 297.3 to 302.4
+     - 424.3 to 428.5
+     - 339.8 to 344.4
+     - 295.7 to 300.6
 
-The requirements allow each partition pin 25 ps against its budget. The east pair misses that by 4.7 and 5.6 ps, and the partition sinks behind it reach 501.5 ps at SS.
+The top is not signed off in this build (see the README), so these figures come from its best routed database.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +192,7 @@ E0 is the first rising edge of ``clk`` at which ``rst_n`` is sampled high.
      - has granted 64 credits on each ``ingK_credit`` and one per read queue entry on each ``rcK_credit``
      - may present a line or read in the cycle after it receives the credit
 
-The read queues hold four entries in top run 15. The RTL since commit 1f8c91c has eight entries a port and so grants 8 credits on each ``rcK_credit``.
+The read queues hold eight entries a port (RTL of commit 1f8c91c), so the top grants 8 credits on each ``rcK_credit``.
 
 Scan
 ----
@@ -209,12 +209,12 @@ The 20 chains start at ``scan_in[19:0]`` and end at ``scan_out[19:0]``, and no c
      - Run
    * - 4N, 4N+1, 4N+2, 4N+3 in ``u_partN``
      - 1,746, 1,747, 1,746, 1,747
-     - partition run 9
+     - partition run 13
    * - 16, 17, 18, 19 in the top
-     - 2,345, 2,345, 2,345, 2,346
-     - top run 15
+     - 2,439, 2,440, 2,440, 2,440
+     - top run 25
 
-A full load therefore takes 2,346 shift cycles, 23.5 us at 100 MHz.
+A full load therefore takes 2,440 shift cycles, 24.4 us at 100 MHz.
 
 Power and bump sites
 --------------------
@@ -235,11 +235,11 @@ The block takes a static drop of 2% per rail at SS. Because the drops of the two
      - Run
    * - partition
      - 0.8%
+     - 0.59%
      - 0.61%
-     - 0.68%
-     - partition run 9
+     - partition run 13's ECO
    * - top
      - 1.2%
-     - 1.03%
-     - 1.13%
-     - top run 15
+     - 1.11%
+     - 1.17%
+     - top run 25 after its fourth ECO
