@@ -195,7 +195,7 @@ The ECO stage was run on it four times. Each try found a fault of the stage itse
      - hold passes in both modes at every corner, routing, LVS and IR drop pass; setup -71.7 ps at SS (25 endpoints, read steering), scan output -31.9 ps, 110 slew misses at SS (worst 476 ps), which the flow's own extraction of the routed result shows as well
    * - 4
      - the same stage on the result of try 3: 35 buffers in 92 nets for slew, setup -95.2 to -24.5 ps on the flow's extraction (left at the reset input of ``u_part0``), 31 hold cells, 85 cells changed, 7,105 nets routed to 0 violations in 33 minutes
-     - setup -28.2 ps at SS (10 endpoints, read steering ``entry_valid_q`` to ``owed_q``), the scan output passes, hold passes in both modes; 39 pins over the slew limit at SS (worst 450 ps), each behind a small repeater (BUFx2, BUFx3) that the slew repair added on the estimate and that drives its routed net too slowly
+     - setup -28.2 ps at SS (10 endpoints, read steering ``entry_valid_q`` to ``owed_q``), the scan output passes, hold passes in both modes; 39 pins over the slew limit at SS (worst 450 ps), each behind a small repeater (BUFx2, BUFx3) that the slew repair added on the estimate and that drives its routed net too slowly; clock-pin slew 63.8 ps at TT at 2 pins of a gated leaf net of the read steering (60.3 ps before the ECO)
 
 The shorts came from the partition's ECO. The top's M6 stripes run across the partitions over their own M6 straps, and the top's grid was built around the abstract of partition run 11. Partition run 13's ECO routed some wires on M6 where a stripe of the top passes over a gap in the partition's straps. The ECO stage now reads the final abstract and cuts the top's stripes around such wires (``flow/scripts/partition_power.tcl``), so the stripes and vias on the pins stay. A proper fix keeps partition wires off the stripe tracks. A top built on the final views from its floorplan, as ``make signoff`` does, builds its grid around the final abstract to begin with.
 
@@ -203,7 +203,7 @@ The shift-mode hold misses are the AXI4-Lite inputs, which sign-off's shift mode
 
 The slew misses after tries 3 and 4 lie on nets that the stage routed anew. It routes the input nets of every flop within 5 um of a changed cell, 16,717 nets on the top for 1,082 changed cells, and those routes came out longer than the estimate that the repair had used.
 
-Own checks on the result of try 3 (``make check-final``): hold cells 9.15% of the top's cell area and 5.78% of the whole design (pass), Vt mix and utilization pass, the four-state check on the netlists passes. The clock report misses one target: the four partition pins lie at 216.2, 222.7, 224.5 and 223.2 ps at SS, so the first is 3.8 ps early against 230 +/- 10, while every core sink of both levels lies at 381.3 to 463.5 ps with a skew of 82.2 ps. The routed trunk is 7 to 15 ps faster than its estimate on global routes (231.3 to 232.3 ps). Flat timing reads setup -115.8 ps at SS inside partition 0 (``u_bank_queues.fetch_ready[3]``) and hold -2.3 ps at SS at the top's drain data registers of partition 2; neither shows in sign-off, which times the partitions through their views.
+Own checks on the result of try 3 (``make check-final``): hold cells 9.15% of the top's cell area and 5.78% of the whole design (pass), Vt mix and utilization pass, the four-state check on the netlists passes. The clock report misses one target: the four partition pins lie at 216.2, 222.7, 224.5 and 223.2 ps at SS, so the first is 3.8 ps early against 230 +/- 10, while every core sink of both levels lies at 381.3 to 463.8 ps with a skew of 82.2 ps. The routed trunk is 7 to 15 ps faster than its estimate on global routes (231.3 to 232.3 ps). Flat timing reads setup -115.8 ps at SS inside partition 0 (``u_bank_queues.fetch_ready[3]``) and hold -2.3 ps at SS at the top's drain data registers of partition 2; neither shows in sign-off, which times the partitions through their views.
 
 Not done
 --------
