@@ -1,7 +1,7 @@
 Kapuas-WB release 1.0
 =====================
 
-Release 1.0 is built from the best routed databases of this build: the partition of partition run 13 after its ECO stage, and the top of top run 25 after its fourth ECO, with the RTL of commit 1f8c91c. **It is not signed off.** The partition passes every sign-off check (SIGNOFF PASS). The top's sign-off ends SIGNOFF OPEN, with setup, slew and clock-pin slew open, so the release run (``signoff run --release``), which allows nothing open, was run on the partition only.
+Release 1.0 is built from the best routed databases of this build: the partition of partition run 13 after its ECO stage, and the top of top run 25 after its fourth ECO, with the RTL of commit 1f8c91c. **It is not signed off.** The partition passes every sign-off check (SIGNOFF PASS). The top's sign-off ends SIGNOFF OPEN, with setup, slew and clock-pin slew open, so the release run (``signoff run --release``), which allows nothing open, was run on the partition only, where it passed (SIGNOFF PASS, 29 passed). The top's last sign-off reads SIGNOFF OPEN: 26 passed, with slack, clocks, electrical and the record open.
 
 Contents
 --------
@@ -53,7 +53,7 @@ Open items
      - 39 pins over 320 ps, worst 450 ps
      - small repeaters that the ECO's slew repair sized on estimated wires
    * - top clock-pin slew at TT
-     - 63.5 ps at 2 pins against 60 ps
+     - 63.8 ps at 2 pins against 60 ps
      - a gated leaf net of the read steering
    * - partition clock pin ``u_part0`` (own clock report)
      - 216.4 ps against 230 ± 10 ps at SS, within the 25 ps that the requirements allow

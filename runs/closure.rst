@@ -197,6 +197,16 @@ The ECO stage was run on it four times. Each try found a fault of the stage itse
      - the same stage on the result of try 3: 35 buffers in 92 nets for slew, setup -95.2 to -24.5 ps on the flow's extraction (left at the reset input of ``u_part0``), 31 hold cells, 85 cells changed, 7,105 nets routed to 0 violations in 33 minutes
      - setup -28.2 ps at SS (10 endpoints, read steering ``entry_valid_q`` to ``owed_q``), the scan output passes, hold passes in both modes; 39 pins over the slew limit at SS (worst 450 ps), each behind a small repeater (BUFx2, BUFx3) that the slew repair added on the estimate and that drives its routed net too slowly; clock-pin slew 63.8 ps at TT at 2 pins of a gated leaf net of the read steering (60.3 ps before the ECO)
 
+Sign-off of the result of try 4 (own output folder, 8 cores)::
+
+    fail setup/func/SS: -0.028188 ns, u_read_steering.entry_valid_q[2] to u_read_steering.owed_q[1][3]; 10 of 22775 endpoints miss
+    fail slew/func/SS: 39 pins over; worst _40310_/A1 0.45 ns (at most 0.32)
+    fail slew/func/TT (clock pins): 63.838 ps (at most 60), u_read_steering.g_entry[14].lines_q[4]; 2 of 9759 pins over
+    figures: ... cell_area_um2=7678.8 wire_length_um=6.5059e+05 power_mw=288.22 period_ns=0.941 setup_slack_ns=-0.028188 hold_slack_ns=0.004787 ...
+    SIGNOFF OPEN kwb_top (not signed off): 26 passed; open: slack, clocks, electrical, record
+
+The release run on the partition's ECO (``--release``, own output folder) ended SIGNOFF PASS kwb_part with 29 checks passed.
+
 The shorts came from the partition's ECO. The top's M6 stripes run across the partitions over their own M6 straps, and the top's grid was built around the abstract of partition run 11. Partition run 13's ECO routed some wires on M6 where a stripe of the top passes over a gap in the partition's straps. The ECO stage now reads the final abstract and cuts the top's stripes around such wires (``flow/scripts/partition_power.tcl``), so the stripes and vias on the pins stay. A proper fix keeps partition wires off the stripe tracks. A top built on the final views from its floorplan, as ``make signoff`` does, builds its grid around the final abstract to begin with.
 
 The shift-mode hold misses are the AXI4-Lite inputs, which sign-off's shift mode times against the mean arrival of all registers while their registers sit on the later ``clk_reg`` tree (314 ps at FF against a reference of 273 ps). With ``test_mode`` held at 1, OpenSTA passes no edge through the divider's clock gate, so the flow did not time these registers at all. The shift pass times both values of ``test_mode``, in which 8 endpoints lay under 10 ps and 429 under 12 ps.
