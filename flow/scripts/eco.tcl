@@ -18,28 +18,30 @@ if {$pass eq "shift"} {
 # obstructions. The abstract is read under a library name of its own, the
 # partitions move to its master and the old master is removed.
 set db [ord::get_db]
-if {[$db findLib kwb_part_final] ne "NULL"} {
-  puts "partitions already on the abstract read by an earlier ECO"
-} elseif {$pass eq "func" && $::env(KWB_ECO_PART_LEF) ne ""} {
-  set old_master [$db findMaster kwb_part]
-  # Not beside the DEF, whose GDS merge reads every LEF in its folder.
-  file mkdir $target/abstract
-  file copy -force $::env(KWB_ECO_PART_LEF) $target/abstract/kwb_part_final.lef
-  read_lef -library $target/abstract/kwb_part_final.lef
-  set new_master [[$db findLib kwb_part_final] findMaster kwb_part]
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getMaster] eq $old_master} {
-      if {![$inst swapMaster $new_master]} {
-        error "[$inst getName] does not take the final partition abstract"
+if {$pass eq "func" && $::env(KWB_ECO_PART_LEF) ne ""} {
+  if {[$db findLib kwb_part_final] ne "NULL"} {
+    puts "partitions already on the abstract read by an earlier ECO"
+  } else {
+    set old_master [$db findMaster kwb_part]
+    # Not beside the DEF, whose GDS merge reads every LEF in its folder.
+    file mkdir $target/abstract
+    file copy -force $::env(KWB_ECO_PART_LEF) $target/abstract/kwb_part_final.lef
+    read_lef -library $target/abstract/kwb_part_final.lef
+    set new_master [[$db findLib kwb_part_final] findMaster kwb_part]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getMaster] eq $old_master} {
+        if {![$inst swapMaster $new_master]} {
+          error "[$inst getName] does not take the final partition abstract"
+        }
+        incr swapped
       }
-      incr swapped
     }
+    odb::dbMaster_destroy $old_master
+    puts "partitions on the final abstract: $swapped"
+    source $::env(KWB_SCRIPTS)/partition_power.tcl
+    kwb_cut_power_over_partitions [ord::get_db_block]
   }
-  odb::dbMaster_destroy $old_master
-  puts "partitions on the final abstract: $swapped"
-  source $::env(KWB_SCRIPTS)/partition_power.tcl
-  kwb_cut_power_over_partitions [ord::get_db_block]
 }
 
 define_corners slow fast

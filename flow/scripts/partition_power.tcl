@@ -29,16 +29,14 @@ proc kwb_cut_power_over_partitions {block} {
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           if {[$box getTechLayer] eq $m6} {
-            lappend pins [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            lappend pins [kwb_box_at $box $x $y]
           }
         }
       }
     }
     foreach box [$master getObstructions] {
       if {[$box getTechLayer] eq $m6} {
-        lappend wires [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        lappend wires [kwb_box_at $box $x $y]
       }
     }
   }
@@ -127,6 +125,11 @@ proc kwb_cut_power_over_partitions {block} {
   }
   puts "supply stripes over partitions: $cuts cuts, [dict size $vias] vias removed, $dropped pieces without a via dropped"
   return $cuts
+}
+
+# A master's box moved to an instance at x y in R0.
+proc kwb_box_at {box x y} {
+  return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
 }
 
 proc kwb_rects_touch {a b room} {
