@@ -420,9 +420,9 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - top
      - as top 24, trunk built to 230 ps without the derate (39172d5), views of part 11
      - clock tree step to GDS (detailed routing 43 minutes on 14 threads), sign-off's timing groups, then the ECO stage four times (``runs/closure.rst``)
-     - -50.8 ps (sign-off, SS) routed; -71.7 ps after the third ECO
-     - -0.36 ns routed
-     - -31.8 ps (sign-off, FF) routed; passes after the third ECO
+     - -50.8 ps (sign-off, SS) routed; -71.7 ps after the third ECO, -28.2 ps (10 endpoints) after the fourth
+     - -0.36 ns routed; -0.16 ns after the fourth ECO
+     - -31.8 ps (sign-off, FF) routed; +4.8 ps after the fourth ECO, both modes
      - 13 after ten passes
-     - 0 router violations; after the third ECO routing and LVS pass
-     - hold cells 9.15% of 7,672.6 um2 after the third ECO
+     - 0 router violations; after the fourth ECO routing, DRC, LVS and IR drop pass, SIGNOFF OPEN (26 passed)
+     - hold cells 9.18% of 7,678.8 um2 after the fourth ECO

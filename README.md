@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Top kwb_top of top run 25 after its ECO: four partitions in a row, landing macros in two groups in the north band, cells drawn without the power grid](runs/kwb_top_run25_eco.png)
 
-**Status of release 1.0: not signed off. The partition is signed off; the top is not.** Release 1.0 (`doc/release_notes.rst`) is built from the best routed databases of this build, from the RTL of commit 1f8c91c and the flow of the commits that name the runs below; its figures come from those runs, not from one `make signoff`. The partition of partition run 13, after its ECO stage, passes every sign-off check and the release run (SIGNOFF PASS, 29 passed with `--release`, recorded in `runs/signoff.csv`): setup +5.2 ps at SS, hold +8.5 ps at FF, static drop 0.58%, hold cells 4.6% of its cell area. The top (top run 25, landing macros in two groups, trunk to the partition pins built to 230 ps without the derate) is routed to GDS and was taken through the ECO stage four times. After the fourth, sign-off ends SIGNOFF OPEN (26 passed; open: slack, clocks, electrical, record): hold passes (+4.8 ps) in both modes at every corner, and routing, DRC, LVS, static drop, scan outputs and every function check pass, but setup misses by 28.2 ps at SS at 10 read steering endpoints, 39 pins exceed the slew limit at SS, and 2 clock pins exceed the clock slew limit at TT (`runs/closure.rst`). Every open item of the top stands in `signoff/pending`.
+**Status of release 1.0: not signed off. The partition is signed off; the top is not.** Release 1.0 (`doc/release_notes.rst`) is built from the best routed databases of this build, from the RTL of commit 1f8c91c. Its figures come from partition run 13's ECO (ECO stage of commit 7eaf566) and top run 25 (trunk of 39172d5, fourth ECO with the stage of 4136aa4, supply stripe cut of 2bda445 applied after routing), not from one `make signoff`. The partition of partition run 13, after its ECO stage, passes every sign-off check and the release run (SIGNOFF PASS, 29 passed with `--release`, recorded in `runs/signoff.csv`): setup +5.2 ps at SS, hold +8.5 ps at FF, static drop 0.58%, hold cells 4.6% of its cell area. The top (top run 25, landing macros in two groups, trunk to the partition pins built to 230 ps without the derate) is routed to GDS and was taken through the ECO stage four times. After the fourth, sign-off ends SIGNOFF OPEN (26 passed; open: slack, clocks, electrical, record): hold passes (+4.8 ps) in both modes at every corner, and routing, DRC, LVS, static drop, scan outputs and every function check pass, but setup misses by 28.2 ps at SS at 10 read steering endpoints, 39 pins exceed the slew limit at SS, and 2 clock pins exceed the clock slew limit at TT (`runs/closure.rst`). Every open item of the top stands in `signoff/pending`.
 
 ## Targets and results
 
