@@ -56,6 +56,12 @@ part-clean:
 	$(KWB_ORFS_PART) clean_all
 
 # Timing views are written one corner a session, from an SDC without drivers.
+# Setup into a view is taken at KWB_VIEW_INPUT_SLEW, which is also the limit
+# of its data inputs (write_views.tcl): 2,265 of the 2,480 partition inputs
+# of top run 25 after its ninth ECO lay under 60 ps at SS, 150 between 80 and
+# 281 ps, on nets that the top's repair had taken to 80% of the library's
+# 320 ps.
+KWB_VIEW_INPUT_SLEW = 80
 KWB_ABSTRACT_SOURCE ?= 6_final
 KWB_MACRO_LIB_PATH = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 KWB_VIEWS = $(KWB_WORK)/views/kwb_part
@@ -72,7 +78,7 @@ part-abstract-%:
 	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_PART_RESULTS) KWB_DESIGN=kwb_part \
 	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts KWB_VIEW_INPUT_SLEW=$(KWB_VIEW_INPUT_SLEW) \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(KWB_VIEWS)_$*.log 2>&1
 
@@ -87,7 +93,7 @@ top-abstract-%:
 	KWB_LIBS="$$libs" KWB_CORNER=$* KWB_RESULTS=$(KWB_TOP_RESULTS) KWB_DESIGN=kwb_top \
 	  KWB_SOURCE=6_final KWB_VIEWS=$(KWB_TOP_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_top/func.sdc FLOW_HOME=$(FLOW_HOME) \
-	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
+	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts KWB_VIEW_INPUT_SLEW=$(KWB_VIEW_INPUT_SLEW) \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(KWB_TOP_VIEWS)_$*.log 2>&1
 
@@ -215,28 +221,30 @@ check-handoff-sdc-case:
 KWB_ECO_ROUNDS = 4
 # Flops this close to a changed cell have their input nets routed anew.
 KWB_ECO_FREE_UM = 5
-part-eco: KWB_ECO_LEVEL = kwb_part
-part-eco: KWB_ECO_ORFS = $(KWB_ORFS_PART)
-part-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
-part-eco: KWB_ECO_THREADS = $(KWB_PART_ECO_THREADS)
-part-eco: KWB_ECO_PART_LEF =
-part-eco: KWB_ECO_SHIFT_SDC =
-part-eco: KWB_ECO_CLOCK = 0
-part-eco: KWB_ECO_SLEW_PS = 0
-top-eco: KWB_ECO_LEVEL = kwb_top
-top-eco: KWB_ECO_ORFS = $(KWB_ORFS_TOP)
-top-eco: KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_top/pre_grt.tcl
-top-eco: KWB_ECO_THREADS = $(KWB_TOP_THREADS)
-top-eco: KWB_ECO_PART_LEF = $(KWB_VIEWS)/kwb_part.lef
-top-eco: KWB_ECO_SHIFT_SDC = $(KWB_FLOW_ROOT)/flow/kwb_top/shift.sdc
-top-eco: KWB_ECO_CLOCK = 1
+KWB_PART_ECO = part-eco part-eco-iteration part-eco-timing
+KWB_TOP_ECO = top-eco top-eco-iteration top-eco-timing
+$(KWB_PART_ECO): KWB_ECO_LEVEL = kwb_part
+$(KWB_PART_ECO): KWB_ECO_ORFS = $(KWB_ORFS_PART)
+$(KWB_PART_ECO): KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_part/fastroute.tcl
+$(KWB_PART_ECO): KWB_ECO_THREADS = $(KWB_PART_ECO_THREADS)
+$(KWB_PART_ECO): KWB_ECO_PART_LEF =
+$(KWB_PART_ECO): KWB_ECO_SHIFT_SDC =
+$(KWB_PART_ECO): KWB_ECO_CLOCK = 0
+$(KWB_PART_ECO): KWB_ECO_SLEW_PS = 0
+$(KWB_TOP_ECO): KWB_ECO_LEVEL = kwb_top
+$(KWB_TOP_ECO): KWB_ECO_ORFS = $(KWB_ORFS_TOP)
+$(KWB_TOP_ECO): KWB_ECO_LAYERS = $(KWB_FLOW_ROOT)/flow/kwb_top/pre_grt.tcl
+$(KWB_TOP_ECO): KWB_ECO_THREADS = $(KWB_TOP_THREADS)
+$(KWB_TOP_ECO): KWB_ECO_PART_LEF = $(KWB_VIEWS)/kwb_part.lef
+$(KWB_TOP_ECO): KWB_ECO_SHIFT_SDC = $(KWB_FLOW_ROOT)/flow/kwb_top/shift.sdc
+$(KWB_TOP_ECO): KWB_ECO_CLOCK = 1
 # The top's GDS takes the layout of the partition whose abstract the ECO
 # reads. Left to the top's default (base), five ECO runs of top run 25 merged
 # partition run 11's layout, and sign-off's LVS found kwb_part not drawn as
 # in its library.
-top-eco: KWB_ECO_GDS_PART = KWB_PART_VARIANT=$(KWB_TOP_ECO_PART_VARIANT)
+$(KWB_TOP_ECO): KWB_ECO_GDS_PART = KWB_PART_VARIANT=$(KWB_TOP_ECO_PART_VARIANT)
 KWB_TOP_ECO_PART_VARIANT ?= eco
-top-eco: KWB_ECO_SLEW_PS = 288
+$(KWB_TOP_ECO): KWB_ECO_SLEW_PS = 288
 # The top's clock ECO (eco_clock.tcl): a partition pin earlier than this
 # after routing is made later, and a leaf with a sink slower than KWB_ECO_LEAF_SLEW
 # at SS is split (the limit, 60 ps, is judged at TT, which read 6% below SS
@@ -255,21 +263,15 @@ KWB_ECO_REPEATER = BUFx6f_ASAP7_75t_SL
 # The far clock buffers on such a net between clock buffers take this master
 # (1.45 fF of input against 2.83 fF for BUFx16f).
 KWB_ECO_LIGHT_CLOCK_BUFFER = BUFx10_ASAP7_75t_SL
-# Registers that the top's clock ECO moves to the centre of their loads, with
-# their clock on the earliest leaf near there (eco_clock.tcl): the reset
-# register of u_part0, whose path to that partition's rst_n missed setup on
-# top run 25 (-23.9 ps at SS after its fourth ECO, -17.9 ps after the fifth's
-# repair).
-KWB_ECO_MOVE_FLOPS = u_reset.part_reset_n\[0\]$$_DFF_P_
-# Registers that stay and take the earliest leaf near them: the start of
-# every read steering setup miss of top run 25 after its fifth ECO.
-KWB_ECO_EARLY_FLOPS = u_read_steering.entry_valid_q\[2\]$$_SDFF_PN0_
-# Registers whose clock comes later through a chain of buffers (eco_clock.tcl):
-# the read steering's owed and returned registers, the ends of every setup
-# miss of top run 25 after its eighth ECO.
-KWB_ECO_LATE_FLOPS = u_read_steering.owed_q* u_read_steering.returned_q*
+# Useful skew at the top (eco_clock.tcl): late-clock buffers of about 18 ps
+# each at SS, at most three a register, and no register clock taken past
+# 476 ps without derate, 4 ps inside the clock window. A register that
+# launches a miss moves to its loads when they lie more than 30 um away.
 KWB_ECO_LATE_BUFFER = BUFx4f_ASAP7_75t_L
-KWB_ECO_LATE_STAGES = 2
+KWB_ECO_LATE_STAGE_PS = 18
+KWB_ECO_LATE_STAGES = 3
+KWB_ECO_SINK_CEILING = 476
+KWB_ECO_MOVE_UM = 30
 KWB_ECO_SOURCE = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/$(KWB_VARIANT)
 KWB_ECO_TARGET = $(KWB_WORK)/results/asap7/$(KWB_ECO_LEVEL)/eco
 KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
@@ -279,12 +281,34 @@ KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
   KWB_ECO_CLOCK=$(KWB_ECO_CLOCK) KWB_ECO_PIN_FLOOR=$(KWB_ECO_PIN_FLOOR) KWB_ECO_LEAF_SLEW=$(KWB_ECO_LEAF_SLEW) \
   KWB_ECO_SLEW_PS=$(KWB_ECO_SLEW_PS) KWB_ECO_REPEATER=$(KWB_ECO_REPEATER) \
   KWB_ECO_LIGHT_CLOCK_BUFFER=$(KWB_ECO_LIGHT_CLOCK_BUFFER) \
-  KWB_ECO_MOVE_FLOPS='$(KWB_ECO_MOVE_FLOPS)' KWB_ECO_EARLY_FLOPS='$(KWB_ECO_EARLY_FLOPS)' \
-  KWB_ECO_LATE_FLOPS='$(KWB_ECO_LATE_FLOPS)' KWB_ECO_LATE_BUFFER=$(KWB_ECO_LATE_BUFFER) \
-  KWB_ECO_LATE_STAGES=$(KWB_ECO_LATE_STAGES) \
+  KWB_ECO_LATE_BUFFER=$(KWB_ECO_LATE_BUFFER) KWB_ECO_LATE_STAGE_PS=$(KWB_ECO_LATE_STAGE_PS) \
+  KWB_ECO_LATE_STAGES=$(KWB_ECO_LATE_STAGES) KWB_ECO_SINK_CEILING=$(KWB_ECO_SINK_CEILING) \
+  KWB_ECO_MOVE_UM=$(KWB_ECO_MOVE_UM) \
   KWB_ECO_PART_LEF='$(KWB_ECO_PART_LEF)' PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 KWB_ECO_LOG = $(KWB_WORK)/$(KWB_ECO_LEVEL)_eco
+
+# ITERATIONS
+# The stage runs again on its own result while the level's timing misses,
+# read as sign-off reads it, one mode and corner a session (eco_timing.tcl),
+# up to the level's count of iterations. The result is always the variant
+# eco, and iteration N of a longer run is kept as eco_N. The stage fails
+# when timing still misses after the last. The register clock pins' slew
+# limit of 60 ps is judged at TT, which reads 6% below SS.
+KWB_PART_ECO_ITERATIONS = 2
+KWB_TOP_ECO_ITERATIONS = 3
+KWB_ECO_CLOCK_SLEW_PS = 63
 part-eco top-eco:
+	KWB_WORK=$(KWB_WORK) MAKE='$(MAKE)' bash $(KWB_FLOW_ROOT)/flow/scripts/eco_iterate.sh $(@:-eco=) \
+	  $(if $(filter part-eco,$@),$(KWB_PART_ECO_ITERATIONS),$(KWB_TOP_ECO_ITERATIONS)) $(KWB_VARIANT)
+
+part-eco-timing top-eco-timing:
+	slow="$$($(KWB_ECO_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	fast="$$($(KWB_ECO_ORFS) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
+	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" KWB_CLOCK_SLEW_PS=$(KWB_ECO_CLOCK_SLEW_PS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  bash $(KWB_FLOW_ROOT)/flow/scripts/eco_timing.sh $(KWB_ECO_LEVEL) $(KWB_ECO_SOURCE) $(KWB_ECO_TIMING_CASE)
+
+part-eco-iteration top-eco-iteration:
 	mkdir -p $(KWB_ECO_TARGET)
 	cp $(KWB_ECO_SOURCE)/1_2_yosys.v $(KWB_ECO_SOURCE)/1_synth.sdc $(KWB_ECO_SOURCE)/scan_chains.txt \
 	  $(KWB_ECO_SOURCE)/2_floorplan.odb $(KWB_ECO_SOURCE)/3_place.odb $(KWB_ECO_TARGET)/
@@ -308,7 +332,7 @@ part-eco top-eco:
 KWB_ROUTED_CHECK = bash $(KWB_FLOW_ROOT)/scripts/checks/openroad_check.sh
 KWB_ROUTED_PART = $(KWB_WORK)/results/asap7/kwb_part/eco
 KWB_ROUTED_CASES = $(KWB_FLOW_ROOT)/tests/cases/checks
-.PHONY: check-eco-route-case
+.PHONY: check-eco-route-case check-eco-timing-case part-eco-iteration top-eco-iteration part-eco-timing top-eco-timing
 check-eco-route-case:
 	bash $(KWB_FLOW_ROOT)/scripts/checks/expect_fail.sh eco_route_open_case 'signal nets without wires' -- \
 	  $(KWB_ROUTED_CHECK) eco_route_open_case $(KWB_FLOW_ROOT)/scripts/checks/routed.tcl \
@@ -317,6 +341,13 @@ check-eco-route-case:
 	bash $(KWB_FLOW_ROOT)/scripts/checks/expect_fail.sh eco_route_violation_case 'lists 1 router violations' -- \
 	  $(KWB_ROUTED_CHECK) eco_route_violation_case $(KWB_FLOW_ROOT)/scripts/checks/routed.tcl \
 	  KWB_ODB=$(KWB_ROUTED_PART)/6_1_fill.odb KWB_DRC_REPORT=$(KWB_ROUTED_CASES)/route_one_violation.rpt
+
+# The ECO's timing reading must fail on the partition's ECO variant with
+# 300 ps of setup uncertainty.
+check-eco-timing-case:
+	bash $(KWB_FLOW_ROOT)/scripts/checks/expect_fail.sh eco_timing_case 'func slow misses setup' -- \
+	  $(MAKE) --no-print-directory -f $(KWB_FLOW_ROOT)/flow/flow.mk part-eco-timing KWB_VARIANT=eco \
+	  KWB_ECO_TIMING_CASE=$(KWB_ROUTED_CASES)/eco_timing_uncertainty.tcl
 
 # TOP
 top-synth:

@@ -51,6 +51,13 @@ foreach lib $::env(KWB_SLOW_LIBS) {
 foreach lib $::env(KWB_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
+# The extraction comes before the constraints, whose port budgets take the
+# register clock arrival nearest the mean (at_mean_arrival) when read: read
+# the other way round, the partition's budgets referred to a register 12 ps
+# earlier at FF than in sign-off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $source/6_final.spef
+}
 set ::clock_tree_built 1
 if {$pass eq "shift"} {
   read_sdc $::env(KWB_ECO_SHIFT_SDC)
@@ -62,9 +69,6 @@ if {$pass eq "shift"} {
   read_sdc $::env(KWB_SDC)
 }
 source $::env(KWB_SCRIPTS)/stage_setup.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $source/6_final.spef
-}
 # The repairs judge a net that they change by a placement estimate, while
 # every other net keeps its extraction. Without a source set they took new
 # nets without wires (EST-0027, wire load models), so that the repeaters of
@@ -100,10 +104,14 @@ if {$pass eq "func" && $::env(KWB_ECO_CLOCK)} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   kwb_eco_split_leaves $block $::env(KWB_ECO_LEAF_SLEW)
-  kwb_eco_move_flops $block [split [string trim $::env(KWB_ECO_MOVE_FLOPS)]]
-  kwb_eco_move_flops $block [split [string trim $::env(KWB_ECO_EARLY_FLOPS)]] 0
-  kwb_eco_late_flops $block [split [string trim $::env(KWB_ECO_LATE_FLOPS)]] $::env(KWB_ECO_LATE_BUFFER) \
-    $::env(KWB_ECO_LATE_STAGES)
+
+  # Useful skew is read from the routed extraction, ahead of the data
+  # repairs. After them it saw none of top run 25's read steering misses
+  # (-25.3 ps after its eighth ECO): one pin swap had given their nets a
+  # placement estimate, +5.9 ps, where their routes detour.
+  kwb_eco_useful_skew $block $::env(KWB_ECO_LATE_BUFFER) $::env(KWB_ECO_LATE_STAGE_PS) \
+    $::env(KWB_ECO_LATE_STAGES) $::env(KWB_ECO_SINK_CEILING) [kwb_eco_late_derate $::env(KWB_SDC)] \
+    $::env(KWB_ECO_MOVE_UM)
 }
 
 # SLOW WIRES
@@ -207,8 +215,7 @@ puts "nets routed anew: $rerouted"
 set radius [ord::microns_to_dbu $::env(KWB_ECO_FREE_UM)]
 set bins {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match *DFF* $master] && ![string match SDF* $master]} {
+  if {![kwb_is_flop $inst]} {
     continue
   }
   set box [$inst getBBox]

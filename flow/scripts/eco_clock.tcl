@@ -115,8 +115,7 @@ proc kwb_eco_partition_pins {block floor derate} {
 proc kwb_eco_split_leaves {block limit} {
   set slow_nets {}
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match *DFF* $master] && ![string match SDF* $master]} {
+    if {![kwb_is_flop $inst]} {
       continue
     }
     set iterm [$inst findITerm CLK]
@@ -165,20 +164,19 @@ proc kwb_eco_split_leaves {block limit} {
 }
 
 # FLOPS MOVED
-# A register whose fanout lies far from it, named in KWB_ECO_MOVE_FLOPS,
-# moves to the centre of its loads (scan inputs left out), and its clock pin
-# moves to the leaf net of the same tree whose sinks arrive earliest among
-# those within 30 um of the new place. On top run 25 after its fourth ECO
-# the reset register of u_part0 sat 180 um from that partition's rst_n pin,
-# beside its scan neighbour, and its output net ran 154 um: the path missed
-# the partition view's setup time by 24 ps. The nets on the register and
-# both leaf nets are routed anew. With move 0 the register stays and only
-# takes the earliest leaf within 30 um (KWB_ECO_EARLY_FLOPS): on top run 25
-# after its fifth ECO every setup miss of the read steering started at
+# A register moves to the centre of its loads (scan inputs left out) when
+# that centre lies more than MOVE_UM from it, and its clock pin moves to the
+# leaf net of the same tree whose sinks arrive earliest among those within
+# 30 um of its place, if they arrive at least 5 ps before its own. On top
+# run 25 after its fourth ECO the reset register of u_part0 sat 180 um from
+# that partition's rst_n pin, beside its scan neighbour, and its output net
+# ran 154 um: the path missed the partition view's setup time by 24 ps.
+# After its fifth ECO every read steering setup miss started at
 # entry_valid_q[2], on one of the latest leaves (469.2 ps), with 82 ps of
-# setup slack at its own input and 92 ps of hold slack after it.
-proc kwb_eco_move_flops {block names {move 1}} {
-  if {[llength $names] == 0} {
+# setup slack at its own input. The nets on the register and both leaf
+# nets are routed anew.
+proc kwb_eco_move_flops {block insts move_um} {
+  if {[llength $insts] == 0} {
     return {}
   }
   set arrivals {}
@@ -189,11 +187,8 @@ proc kwb_eco_move_flops {block names {move 1}} {
     }
   }
   set moved {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "no register $name to move"
-    }
+  foreach inst $insts {
+    set name [$inst getName]
     set sx 0
     set sy 0
     set count 0
@@ -210,16 +205,20 @@ proc kwb_eco_move_flops {block names {move 1}} {
         incr sy $y
         incr count
       }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        incr sx $x
+        incr sy $y
+        incr count
+      }
     }
     if {$count == 0} {
       error "register $name drives no load"
     }
     set x [expr {$sx / $count}]
     set y [expr {$sy / $count}]
-    # A register already within 5 um of that centre stays (an ECO on an
-    # ECO's result finds it moved).
     lassign [$inst getLocation] ix iy
-    set moving [expr {$move && abs($x - $ix) + abs($y - $iy) >= [ord::microns_to_dbu 5.0]}]
+    set moving [expr {abs($x - $ix) + abs($y - $iy) > [ord::microns_to_dbu $move_um]}]
     if {!$moving} {
       set x $ix
       set y $iy
@@ -261,8 +260,13 @@ proc kwb_eco_move_flops {block names {move 1}} {
       }
     }
     set old_arrival [dict get $arrivals $clock]
+    set early [expr {$best ne "NULL" && $best ne $old_leaf && $best_arrival < $old_arrival - 5.0}]
+    if {!$moving && !$early} {
+      puts "register $name stays on [$old_leaf getName] ([format %.1f $old_arrival] ps), no earlier leaf near it"
+      continue
+    }
     $inst setLocation $x $y
-    if {$best ne "NULL" && $best ne $old_leaf && $best_arrival < $old_arrival} {
+    if {$early} {
       $clock disconnect
       $clock connect $best
       kwb_free_net $old_leaf
@@ -284,62 +288,191 @@ proc kwb_eco_move_flops {block names {move 1}} {
 }
 
 # LATE CAPTURE
-# Registers named by the glob patterns of KWB_ECO_LATE_FLOPS take their
-# clock through a chain of STAGES buffers of the master, one chain for the
-# registers of each leaf net, placed among them: useful skew for endpoints
-# whose data arrive late while their own outputs have time to spare. On top
-# run 25 after its eighth ECO the read steering's owed_q and returned_q
-# registers missed setup by up to 25.3 ps at SS on paths of 880 ps from the
-# entry registers, while every path they launch had over 360 ps to spare and
-# their worst hold paths come from one another, which the chain moves alike.
-# Two LVT BUFx4f (about 18 ps each at SS) keep their sinks under the 480 ps
-# bound of the clock window (435 ps before, without derate).
-proc kwb_eco_late_flops {block patterns master_name stages} {
-  if {[llength $patterns] == 0} {
-    return {}
+# The registers of one leaf net take their clock through a chain of STAGES
+# buffers of the master, placed among them. Returns the buffers.
+proc kwb_eco_late_chain {block leaf pins master stages} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sx $x
+    incr sy $y
   }
+  set x [expr {$sx / [llength $pins]}]
+  set y [expr {$sy / [llength $pins]}]
+  set added {}
+  set loads $pins
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [kwb_drive_loads $block $master kwb_late_clock $x $y $leaf $loads CLOCK]
+    lappend added $buffer
+    set loads [list [$buffer findITerm A]]
+  }
+  kwb_free_net $leaf
+  puts "late capture: [llength $pins] registers on [$leaf getName] behind $stages [$master getName]"
+  return $added
+}
+
+# USEFUL SKEW
+# Setup misses are moved into the clock where the registers allow it, from
+# the slacks at the slow corner. A register whose input misses while every
+# path it launches has time to spare captures later, behind a chain of
+# late-clock buffers of STAGE_PS each. The worst miss sets the count for
+# all: as many stages as it needs plus 8 ps, at most MAX_STAGES, and for
+# each register no more than its launched paths allow with 30 ps left or
+# than would take its clock past CEILING ps (without derate). The registers
+# of one leaf with the same count share a chain. On top run 25 after its
+# eighth ECO the read steering's owed_q and returned_q registers missed by
+# up to 25.3 ps on paths of 880 ps while the paths they launch had over
+# 360 ps to spare. A register already behind a late-clock buffer keeps it
+# and takes no second chain.
+#
+# Hold at a register made later is read from its worst hold path. Where that
+# path would miss by the stages added and starts at a register with time to
+# spare, that register takes the same count, so that the pair moves alike
+# (owed_q and returned_q hold from one another). Other hold misses are left
+# to the hold repair.
+#
+# Where the capture side cannot move, the register that launches the worst
+# path to the miss launches earlier if its own input has 40 ps to spare
+# (kwb_eco_move_flops, which also moves it to its loads when they lie more
+# than MOVE_UM away and its input has 100 ps). Returns the cells added or
+# moved.
+proc kwb_eco_late_room {inst stage_ps ceiling derate} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  lassign [kwb_net_driver_loads [$clock getNet]] driver loads
+  if {$driver ne "NULL" && [string match kwb_late_clock* [[$driver getInst] getName]]} {
+    puts "useful skew: [$inst getName] is already behind [[$driver getInst] getName]"
+    return 0
+  }
+  set spare 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set spare [expr {min($spare, [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max])}]
+    }
+  }
+  set arrival [expr {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] / $derate}]
+  return [expr {min(int(floor(($spare - 30.0) / $stage_ps)), int(floor(($ceiling - $arrival) / $stage_ps)))}]
+}
+
+proc kwb_eco_useful_skew {block master_name stage_ps max_stages ceiling derate move_um} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
-    error "no clock delay master $master_name"
+    error "no late-clock master $master_name"
   }
-  set groups {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
+
+  # Misses, read out before any other query
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    set end_pin [[$path_end vertex] pin]
+    set start_pin [get_property $path_end startpoint]
+    lappend misses [list [get_full_name $end_pin] [sta::sta_to_db_pin $end_pin] [sta::time_sta_ui [$path_end slack]] \
+      [sta::sta_to_db_pin $start_pin]]
+  }
+  puts "useful skew: [llength $misses] setup misses at the slow corner"
+  if {[llength $misses] == 0} {
+    return {}
+  }
+
+  # Capture side
+  set need 0
+  set room {}
+  set launchers {}
+  foreach miss $misses {
+    lassign $miss end_name end slack start
+    set inst NULL
+    if {$end ne "" && $end ne "NULL"} {
+      set inst [$end getInst]
+    }
+    if {$inst ne "NULL" && [kwb_is_flop $inst] && [[$end getMTerm] getName] eq "D"} {
+      set allowed [kwb_eco_late_room $inst $stage_ps $ceiling $derate]
+      if {$allowed >= 1} {
+        dict set room $inst $allowed
+        set need [expr {max($need, int(ceil((8.0 - $slack) / $stage_ps)))}]
+        puts "useful skew: [$inst getName] misses by [format %.1f $slack] ps, room for $allowed late stages"
+        continue
       }
     }
+    lappend launchers [list $end_name $slack $start]
+  }
+  set need [expr {min($need, $max_stages)}]
+  set late {}
+  dict for {inst allowed} $room {
+    dict set late $inst [expr {min($need, $allowed)}]
+  }
+
+  # Hold partners
+  set pending [dict keys $late]
+  for {set round 0} {$round < 3 && [llength $pending] > 0} {incr round} {
+    set next {}
+    foreach inst $pending {
+      set stages [dict get $late $inst]
+      set pin [get_pins "[$inst getName]/D"]
+      set hold [get_property $pin slack_min]
+      if {$hold - $stages * $stage_ps >= 5.0} {
+        continue
+      }
+      set path_end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        continue
+      }
+      set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+      if {$start eq "" || $start eq "NULL" || ![kwb_is_flop [$start getInst]]} {
+        continue
+      }
+      set partner [$start getInst]
+      if {[dict exists $late $partner]} {
+        continue
+      }
+      set allowed [kwb_eco_late_room $partner $stage_ps $ceiling $derate]
+      if {$allowed >= $stages} {
+        dict set late $partner $stages
+        lappend next $partner
+        puts "useful skew: [$partner getName] takes $stages late stages with [$inst getName], whose hold\
+          path it launches ([format %.1f $hold] ps)"
+      }
+    }
+    set pending $next
+  }
+
+  set groups {}
+  dict for {inst stages} $late {
     set clock [$inst findITerm CLK]
-    if {!$matched || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    dict lappend groups [list [[$clock getNet] getName] $stages] $clock
+  }
+  set changed {}
+  dict for {key pins} $groups {
+    lassign $key leaf_name stages
+    lappend changed {*}[kwb_eco_late_chain $block [$block findNet $leaf_name] $pins $master $stages]
+  }
+
+  # Launch side
+  set movable {}
+  set fixed {}
+  foreach entry $launchers {
+    lassign $entry end_name slack start
+    if {$start eq "" || $start eq "NULL" || ![kwb_is_flop [$start getInst]]} {
       continue
     }
-    dict lappend groups [[$clock getNet] getName] $clock
-  }
-  if {[dict size $groups] == 0} {
-    error "no register matches $patterns"
-  }
-  set added {}
-  dict for {leaf_name pins} $groups {
-    set leaf [$block findNet $leaf_name]
-    set sx 0
-    set sy 0
-    foreach pin $pins {
-      lassign [$pin getAvgXY] found x y
-      incr sx $x
-      incr sy $y
+    set launcher [$start getInst]
+    if {[dict exists $late $launcher] || [lsearch -exact [concat $movable $fixed] $launcher] >= 0} {
+      continue
     }
-    set x [expr {$sx / [llength $pins]}]
-    set y [expr {$sy / [llength $pins]}]
-    set loads $pins
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [kwb_drive_loads $block $master kwb_late_clock $x $y $leaf $loads CLOCK]
-      lappend added $buffer
-      set loads [list [$buffer findITerm A]]
+    set input [get_property [get_pins "[$launcher getName]/D"] slack_max]
+    if {$input < 40.0} {
+      continue
     }
-    kwb_free_net $leaf
-    puts "late capture: [llength $pins] registers on $leaf_name behind $stages [$master getName]"
+    puts "useful skew: [$launcher getName] launches the miss at $end_name ([format %.1f $slack] ps) with\
+      [format %.1f $input] ps to spare at its input"
+    if {$input >= 100.0} {
+      lappend movable $launcher
+    } else {
+      lappend fixed $launcher
+    }
   }
-  return $added
+  lappend changed {*}[kwb_eco_move_flops $block $movable $move_um]
+  lappend changed {*}[kwb_eco_move_flops $block $fixed 1e9]
+  return $changed
 }

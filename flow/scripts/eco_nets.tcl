@@ -101,3 +101,9 @@ proc kwb_drive_loads {block master prefix x y input loads sig_type} {
   [$inst findITerm Y] connect $output
   return $inst
 }
+
+# Flip-flops by their masters' names, scan flops included.
+proc kwb_is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}

@@ -27,7 +27,85 @@ if {[string match 6_* $source]} {
 
 # A level's clock latency counts from its own clock pin.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# INPUT SLEW
+# The model's constraints are single values, taken at the input slew set
+# here. At an ideal edge the partition's first stages looked faster than
+# behind the top's long nets: flat timing found 28 ps of setup lost inside
+# partition 3 behind a scan input at 131 ps. So setup is taken at the
+# slowest edge that the view allows, hold at an ideal one, and every data
+# input of the view carries that slew as its limit, which the top's repair
+# and sign-off then hold.
+set input_slew $::env(KWB_VIEW_INPUT_SLEW)
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clocks [get_full_name $port]] < 0} {
+    lappend data_inputs $port
+  }
+}
+if {[llength $data_inputs] > 0 && $input_slew > 0} {
+  set_input_transition -max $input_slew $data_inputs
+}
+set model $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+if {[llength $data_inputs] > 0 && $input_slew > 0} {
+  set stream [open $model]
+  set text [read $stream]
+  close $stream
+  set covered {}
+  set lines {}
+  set depth 0
+  set group ""
+  set bus_depth -1
+  set bus_limited 0
+  foreach line [split $text \n] {
+    lappend lines $line
+    if {[regexp {^\s*(pin|bus)\("?([^")]+)"?\)\s*\{} $line -> kind name]} {
+      set group $name
+      if {$kind eq "bus"} {
+        set bus_depth $depth
+        set bus_limited 0
+      } elseif {$bus_depth >= 0 && $bus_limited} {
+        lappend covered $name
+      }
+    } elseif {$group ne "" && [regexp {^(\s*)direction : (\w+);} $line -> indent direction]} {
+      if {$direction eq "input" && [lsearch -exact $clocks $group] < 0} {
+        lappend lines "${indent}max_transition : $input_slew;"
+        if {$bus_depth >= 0 && $depth == $bus_depth + 1} {
+          set bus_limited 1
+        } else {
+          lappend covered $group
+        }
+      }
+      set group ""
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$bus_depth >= 0 && $depth <= $bus_depth} {
+      set bus_depth -1
+      set bus_limited 0
+    }
+  }
+  set missing {}
+  foreach port $data_inputs {
+    if {[lsearch -exact $covered [get_full_name $port]] < 0} {
+      lappend missing [get_full_name $port]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "no input slew limit in $model on [llength $missing] inputs, such as [lindex $missing 0]"
+  }
+  set stream [open $model w]
+  puts -nonewline $stream [join $lines \n]
+  close $stream
+  set limited [llength $data_inputs]
+  puts "view $model: setup at $input_slew ps of input slew, limit on $limited inputs"
+}
 
 # The partition's abstract blocks M1 to M5 over its area and shows its own M6
 # shapes, so that the top routes over it on M6.
