@@ -18,10 +18,13 @@ set ::kwb_views 1
 if {[string match 4_* $source] || [string match 5_* $source] || [string match 6_* $source]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(KWB_SDC)
+# The extraction comes before the constraints, whose port budgets take the
+# register clock arrival nearest the mean (at_mean_arrival) when read.
 if {[string match 6_* $source]} {
   read_spef $::env(KWB_RESULTS)/6_final.spef
-} else {
+}
+read_sdc $::env(KWB_SDC)
+if {![string match 6_* $source]} {
   estimate_parasitics -placement
 }
 
