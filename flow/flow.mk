@@ -62,6 +62,9 @@ part-clean:
 # 281 ps, on nets that the top's repair had taken to 80% of the library's
 # 320 ps.
 KWB_VIEW_INPUT_SLEW = 80
+# The top scales the view's arcs by this for early paths (flow/kwb_top/func.sdc),
+# and each view of the partition must allow it (write_views.tcl).
+KWB_VIEW_EARLY_FACTOR = 0.83
 KWB_ABSTRACT_SOURCE ?= 6_final
 KWB_MACRO_LIB_PATH = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 KWB_VIEWS = $(KWB_WORK)/views/kwb_part
@@ -79,6 +82,7 @@ part-abstract-%:
 	  KWB_SOURCE=$(KWB_ABSTRACT_SOURCE) KWB_VIEWS=$(KWB_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_part/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts KWB_VIEW_INPUT_SLEW=$(KWB_VIEW_INPUT_SLEW) \
+	  KWB_VIEW_EARLY_FACTOR=$(KWB_VIEW_EARLY_FACTOR) \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(KWB_VIEWS)_$*.log 2>&1
 
@@ -94,6 +98,7 @@ top-abstract-%:
 	  KWB_SOURCE=6_final KWB_VIEWS=$(KWB_TOP_VIEWS) \
 	  KWB_SDC=$(KWB_FLOW_ROOT)/flow/kwb_top/func.sdc FLOW_HOME=$(FLOW_HOME) \
 	  KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts KWB_VIEW_INPUT_SLEW=$(KWB_VIEW_INPUT_SLEW) \
+	  KWB_VIEW_EARLY_FACTOR=$(KWB_VIEW_EARLY_FACTOR) \
 	  openroad -exit -no_splash $(KWB_FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(KWB_TOP_VIEWS)_$*.log 2>&1
 

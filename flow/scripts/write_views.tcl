@@ -31,6 +31,37 @@ if {![string match 6_* $source]} {
 # A level's clock latency counts from its own clock pin.
 set_clock_latency -source 0 [all_clocks]
 
+# EARLY ARCS
+# The model's arcs are its longest paths, and the parent scales them by
+# KWB_VIEW_EARLY_FACTOR for early paths (its SDC). Every output's shortest
+# path must come to at least that share of its longest.
+if {$design eq "kwb_part"} {
+  set ratios {}
+  foreach port [all_outputs] {
+    set driver [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set late [get_property $driver arrival_max_rise]
+    set early [get_property $driver arrival_min_rise]
+    if {![string is double -strict $late] || $late <= 0.0 || $late > 1e6} {
+      continue
+    }
+    lappend ratios [list [expr {$early / $late}] [get_full_name $port]]
+  }
+  if {[llength $ratios] == 0} {
+    error "no clocked output in $design"
+  }
+  set ratios [lsort -real -index 0 $ratios]
+  lassign [lindex $ratios 0] lowest lowest_port
+  puts [format "view %s %s: early to late arrival %.3f (%s) to %.3f at %d outputs" $design $corner \
+    $lowest $lowest_port [lindex $ratios end 0] [llength $ratios]]
+  if {$lowest < $::env(KWB_VIEW_EARLY_FACTOR)} {
+    error "output $lowest_port of $design comes early at [format %.3f $lowest] of its late arrival,\
+      below the factor $::env(KWB_VIEW_EARLY_FACTOR) of the parent's SDC"
+  }
+}
+
 # INPUT SLEW
 # The model's constraints are single values, taken at the input slew set
 # here. At an ideal edge the partition's first stages looked faster than
