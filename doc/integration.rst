@@ -32,7 +32,11 @@ Views
 
 ``make handoff`` checks that every cell placed in the assembled GDS is defined in it, with the counts above, and that each hand-off SDC gives the same clocks, port arrivals and required times and worst endpoint slacks as the project's SDC on the final database.
 
-Each timing view is written in a session with its corner alone, from the ``func`` SDC without driving cells and with the level's SPEF. The level's clock latency counts from its own clock pin and is part of every arc, so the chip times the block from its ``clk`` port and balances nothing inside it.
+Each timing view is written in a session with its corner alone, from the ``func`` SDC without driving cells and with the level's SPEF, which is read before the SDC so that the port budgets take their reference register on extracted wires. The level's clock latency counts from its own clock pin and is part of every arc, so the chip times the block from its ``clk`` port and balances nothing inside it.
+
+The setup and hold values of a view are single numbers, not tables over the input slew. Setup is taken with an 80 ps edge at every data input and hold with an ideal one, and every data input carries ``max_transition : 80`` so that the parent keeps its nets within what the view assumes. A view taken at an ideal edge on both sides read 28 ps of setup better than flat timing behind a partition input driven at 131 ps (see the closure record).
+
+The delay arcs of a view are the block's longest paths with its own late derate, and a parent uses the same arcs for early paths. The top therefore gives the partition's arcs no late derate of its own and scales them by 0.83 for early paths. Every output of the partition reaches 0.838 to 0.868 of its late arrival on its shortest path at SS, TT and FF, and writing a view fails if one comes below 0.83. The chip should time the top's views the same way, with the share that ``make handoff`` prints for them.
 
 .. list-table::
    :header-rows: 1

@@ -245,6 +245,43 @@ The extraction of the final report (``6_final.spef``) equals sign-off's SS extra
 
 Own checks on the result of try 3 (``make check-final``): hold cells 9.15% of the top's cell area and 5.78% of the whole design (pass), Vt mix and utilization pass, the four-state check on the netlists passes. The clock report misses one target: the four partition pins lie at 216.2, 222.7, 224.5 and 223.2 ps at SS, so the first is 3.8 ps early against 230 +/- 10, while every core sink of both levels lies at 381.3 to 463.8 ps with a skew of 82.2 ps. The routed trunk is 7 to 15 ps faster than its estimate on global routes (231.3 to 232.3 ps). Flat timing reads setup -115.8 ps at SS inside partition 0 (``u_bank_queues.fetch_ready[3]``) and hold -2.3 ps at SS at the top's drain data registers of partition 2; neither shows in sign-off, which times the partitions through their views.
 
+Flat timing and the partition's views
+-------------------------------------
+
+Flat timing on the final layouts read setup -28.0 ps inside partition 3 where sign-off, timing the partitions through their views, saw none. The path (flat timing at SS, func mode)::
+
+    424.00  873.15 ^ input external delay
+      4.46  877.62 ^ scan_in[15] (in)
+     22.22  899.83 ^ wire6735/Y (BUFx12f_ASAP7_75t_L)
+     99.44  999.27 ^ place12291/Y (BUFx3_ASAP7_75t_L)          slew 130.8
+    109.79 1109.06 ^ place12290/Y (BUFx3_ASAP7_75t_L)          slew 131.3
+    116.39 1225.45 ^ u_part3/scan_chain_start_3/Y (BUFx2_ASAP7_75t_L)
+     50.28 1275.73 ^ u_part3/u_drain.dr_data[180]$_DFF_P_/SI
+                   -27.99   slack (VIOLATED)
+
+The views' setup and hold values are single numbers. They were taken with an ideal edge at every input, so the partition's first buffer behind an input looked about 30 ps faster than behind a 131 ps edge. The miss inside partition 0 (-18.5 ps at ``u_read_table.rq_ready``) is the same: its input buffer drives 17 loads from a 60 ps edge. Of the 2,480 partition inputs of the final top, 2,265 lie under 60 ps at SS and 150 between 80 and 281 ps, on nets that the top's repair took only to 80% of the library's 320 ps.
+
+The views now take setup with an 80 ps edge at every data input and hold with an ideal one, and write ``max_transition : 80`` on every data input (``flow/scripts/write_views.tcl``, ``KWB_VIEW_INPUT_SLEW``), so that the top's repair and sign-off keep those nets within what the view assumed. The scan input of the path above takes -23.3 ps in place of -39.6 ps as its setup value.
+
+Writing the views again showed a second fault. They read the SDC before the extraction, and the SDC's port budgets take their reference register (``at_mean_arrival``) when read, so on unextracted wires. The clock-to-output arcs then came out about 20 ps early: ``dr_fetch`` at 324.8 ps for 5.8 fF at SS, against 346.8 ps with the extraction read first, and 347.9 ps at 8 fF in the partition's own timing. The ECO stage read its SDC in the same order, and so did a first version of its timing reading, which put the partition's hold at -3.6 ps at FF where sign-off reads +8.5 ps (the reference register was 12 ps earlier). All three now read the extraction first.
+
+With the new views the final top (top run 25 after its ninth ECO) reads, on its own extraction at SS: setup -7.4 ps at ``u_part3/scan_in[3]`` and -1.0 ps at ``scan_out[13]``, hold +12.9 ps, and 132 partition inputs over their 80 ps limit.
+
+The hold miss of flat timing (-2.3 ps at SS at ``g_part[2].u_south.dr_data[82]``, from the drain register of partition 2) has a third cause. A view's delay arcs are the partition's longest paths with its own late derate, and the top used the same arcs for early paths, with its own derates on top. At FF the view gives ``dr_fetch`` 214.6 ps at 5.8 fF, while the partition's own timing puts its driver at 216.9 ps late and 187.1 ps early: early paths through the view read about 17 ps late. Over all 332 outputs the early arrival is 0.838 to 0.868 of the late one at SS, TT and FF. The top's SDC now gives the partition's arcs no late derate and an early one of 0.83, and writing a view fails if an output comes below that share (``KWB_VIEW_EARLY_FACTOR``; 0.85 fails on ``lines_pending[4]`` at 0.838). Setup through the partition's outputs then loses the second late derate, and hold gains what it hid: the final top reads hold -6.9 ps at SS (50 endpoints) and -3.7 ps at FF (96), and setup -7.4 ps at one endpoint.
+
+ECO iterations and useful skew from slacks
+------------------------------------------
+
+The ECO stage now runs again on its own result while the level's timing misses, up to two iterations on the partition and three on the top (``flow/scripts/eco_iterate.sh``). Its timing reading (``flow/scripts/eco_timing.tcl``) takes one mode and one corner a session and looks at setup at SS, hold at SS and FF, pins over the slew and capacitance limits, and the slowest flip-flop clock pin against 63 ps at SS (60 ps at TT). On the signed-off databases it reads setup +5.2 ps and hold +8.5 ps on the partition, as sign-off does, and on the top setup +3.6 ps (sign-off +3.579 ps) and hold +6.3 ps at FF in shift mode, where sign-off reads +4.264 ps. It is 2 ps optimistic there, and sign-off stays the judge. It fails its bad input (``make -f flow/flow.mk check-eco-timing-case``, 300 ps of setup uncertainty on the partition).
+
+Useful skew is chosen from the slacks instead of register names (``kwb_eco_useful_skew`` in ``flow/scripts/eco_clock.tcl``). A register whose input misses setup while the paths it launches have time to spare captures later, behind a chain of LVT BUFx4f of about 18 ps each. The worst miss sets the count for all, limited for each register by its launched paths (30 ps left) and by a clock ceiling of 476 ps. A register on the worst hold path of one made later follows it, and a register already behind a late-clock buffer takes no second chain. Where the capture side cannot move, the register that launches the miss takes an earlier leaf, and moves to its loads if they lie more than 30 um away. Chosen after the data repairs, it saw no miss on top run 25's eighth-ECO result, because one pin swap had given the failing nets a placement estimate (+5.9 ps) where their routes detour; it now runs ahead of them, on the extraction.
+
+One iteration of the stage on the result of try 8, in a work folder of its own:
+
+- useful skew: the 8 failing ``owed_q`` and ``returned_q`` registers (-25.3 to -2.4 ps) behind two BUFx4f each, in 3 chains (2, 2 and 4 registers); try 9 had put all 16 such registers behind 4 chains by name;
+- 3 wire repeaters, one slew buffer and 12 hold cells (2 of them in the shift pass), 22 cells changed, 1,244 nets routed in one round of 30 min 35 s to 0 violations, 39 minutes in all on 14 threads;
+- timing reading of the result: setup +4.2 ps at SS, hold +12.0 ps at SS and +10.0 ps at FF in both modes, no pin over the slew limit, clock pins at most 52.2 ps at SS. Try 9 gave +3.6 ps and +7.1 ps.
+
 Not done
 --------
 

@@ -34,8 +34,9 @@ set_clock_latency -source 0 [all_clocks]
 # EARLY ARCS
 # The model's arcs are its longest paths, and the parent scales them by
 # KWB_VIEW_EARLY_FACTOR for early paths (its SDC). Every output's shortest
-# path must come to at least that share of its longest.
-if {$design eq "kwb_part"} {
+# path must come to at least that share of its longest. The top's views go
+# to chip integration with the share printed here.
+if {[llength [all_outputs]] > 0} {
   set ratios {}
   foreach port [all_outputs] {
     set driver [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction==output"]
@@ -56,7 +57,7 @@ if {$design eq "kwb_part"} {
   lassign [lindex $ratios 0] lowest lowest_port
   puts [format "view %s %s: early to late arrival %.3f (%s) to %.3f at %d outputs" $design $corner \
     $lowest $lowest_port [lindex $ratios end 0] [llength $ratios]]
-  if {$lowest < $::env(KWB_VIEW_EARLY_FACTOR)} {
+  if {$design eq "kwb_part" && $lowest < $::env(KWB_VIEW_EARLY_FACTOR)} {
     error "output $lowest_port of $design comes early at [format %.3f $lowest] of its late arrival,\
       below the factor $::env(KWB_VIEW_EARLY_FACTOR) of the parent's SDC"
   }
