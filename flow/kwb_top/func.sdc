@@ -41,14 +41,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [kwb_must get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [kwb_must get_lib_cells */fakeregfile_64x64]
 # The partition's view gives its longest paths with its own late derate,
-# and the same arcs serve early paths. So its arcs take no late derate
-# here, and early ones are scaled to the shortest path with the early
-# derate: 0.838 to 0.868 of the late arc at every output at SS and FF
-# (partition run 13's ECO), which write_views.tcl checks on each view.
+# and the same arcs serve early paths. Early, its arcs are scaled to the
+# shortest path with the early derate: 0.838 to 0.868 of the late arc at
+# every output at SS and FF (partition run 13's ECO), which write_views.tcl
+# checks on each view. Late, they keep the 5% of every cell, which counts
+# the partition's own derate twice, since sign-off takes no smaller one.
 set partition_cells [get_lib_cells -quiet */kwb_part]
 if {[llength $partition_cells] > 0} {
   set_timing_derate -early -cell_delay 0.83 $partition_cells
-  set_timing_derate -late -cell_delay 1.00 $partition_cells
 }
 
 # PORT GROUPS

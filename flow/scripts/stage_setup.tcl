@@ -15,5 +15,4 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set partition_cells [get_lib_cells -quiet */kwb_part]
 if {[llength $partition_cells] > 0} {
   set_timing_derate -early -cell_delay 0.83 $partition_cells
-  set_timing_derate -late -cell_delay 1.00 $partition_cells
 }
