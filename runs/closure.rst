@@ -282,6 +282,24 @@ One iteration of the stage on the result of try 8, in a work folder of its own:
 - 3 wire repeaters, one slew buffer and 12 hold cells (2 of them in the shift pass), 22 cells changed, 1,244 nets routed in one round of 30 min 35 s to 0 violations, 39 minutes in all on 14 threads;
 - timing reading of the result: setup +4.2 ps at SS, hold +12.0 ps at SS and +10.0 ps at FF in both modes, no pin over the slew limit, clock pins at most 52.2 ps at SS. Try 9 gave +3.6 ps and +7.1 ps.
 
+One make signoff on a clean clone
+---------------------------------
+
+``make signoff`` ran on a clone of the repository in a folder of its own, with the thread counts of ``flow/flow.mk``. It was started on commit 29ee3f4 and stopped during the partition's ECO stage, when the changes above were found. The clone was then brought to bce30c6 and ``make signoff`` started again; make found the routed partition up to date (none of its inputs had changed) and went on with the ECO stage. The clone was brought to 5cd0508 and then to f9d3b7c while that stage ran, before the views were written and before the top's flow started. Those commits change the top's SDC, the views, ``flow/scripts/stage_setup.tcl`` (which sets the early factor only where a partition view is loaded) and ``flow/flow.mk``, and nothing that the partition's stages read, so the run is the one that a clean checkout of f9d3b7c gives, as far as the files go.
+
+Partition (partition run 14, from the clone):
+
+- The rebuilt partition repeats partition run 13: setup -5.1 ps and hold -1.8 ps on the flow's extraction before the ECO.
+- ECO iteration 1: 22 slew repairs (26 buffers), 19 hold cells, 46 cells changed, 4,450 nets without wires; the first routing round stopped on a pin without access point after 38 minutes, the second routed to 0 violations; 91 minutes in all on 6 threads.
+- Timing reading: setup +5.5 ps at SS, hold +8.0 ps at FF and +9.2 ps in shift mode, no slew miss. It met, so the stage ended after one iteration.
+- Views: early to late share 0.838 to 0.868 at the 332 outputs, 613 inputs limited to 80 ps.
+- Sign-off (``make signoff``'s step ``signoff-part``)::
+
+    figures: ... cell_area_um2=5506.4 wire_length_um=2.8313e+05 power_mw=47.698 period_ns=0.941 setup_slack_ns=0.005476 hold_slack_ns=0.008027 ...
+    SIGNOFF PASS kwb_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+TOP_OF_CLEAN_RUN
+
 Not done
 --------
 

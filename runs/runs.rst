@@ -426,3 +426,13 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 13 after ten passes
      - 0 router violations; after the fourth ECO routing, DRC, LVS and IR drop pass, SIGNOFF OPEN (26 passed); after the ninth, SIGNOFF PASS (29 passed, recorded)
      - hold cells 9.21% of 7,692.3 um2 after the ninth ECO; partition pins 222.9 to 224.4 ps at SS
+   * - top 25 try 10
+     - top
+     - as top 25, ECO stage of f80627c (useful skew from slacks, timing reading, iterations)
+     - one ECO iteration on the result of try 8 (``t25h``) in a work folder of its own, 39 minutes on 14 threads, timing reading
+     - +4.2 ps (flow extraction, SS)
+     - 0
+     - +10.0 ps (flow extraction, FF, both modes)
+     - not run
+     - 0 router violations (1,244 nets routed in one round)
+     - 22 cells changed: 6 late-clock buffers, 3 wire repeaters, one slew buffer, 12 hold cells

@@ -4,7 +4,11 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Top kwb_top of top run 25 after its ninth ECO: four partitions in a row, landing macros in two groups in the north band, cells drawn without the power grid](runs/kwb_top_run25_eco.png)
 
-**Status of release 1.0: signed off on both levels.** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of this build, from the RTL of commit 1f8c91c: partition run 13 after its ECO stage (stage of commit 7eaf566) and top run 25 (trunk of 39172d5) after its ninth ECO (stage of commit c5be8c1, on the result of a chain of earlier tries; GDS merged with the stage of e50cfb0), not one `make signoff`. The partition passes every sign-off check and its release run (SIGNOFF PASS, 29 passed, recorded in `runs/signoff.csv`): setup +5.2 ps at SS, hold +8.5 ps at FF, static drop 0.58%, hold cells 4.6% of its cell area. The top (top run 25 after its ninth ECO) passes every sign-off check (SIGNOFF PASS kwb_top, 29 passed, recorded in `runs/signoff.csv`): setup +3.6 ps at SS and hold +4.3 ps at FF in both modes at every corner, no pin over the slew limit, clock-pin slew at most 49.2 ps at TT, routing, DRC and LVS clean, static drop 1.11% VDD and 1.16% VSS, 288.2 mW at SS; the partition pins lie at 222.9 to 224.4 ps at SS (`runs/closure.rst`). The release runs (`signoff run --release`) on the same databases pass on both levels: SIGNOFF PASS kwb_part (29 passed) and SIGNOFF PASS kwb_top (30 passed). The project's own checks on the final layouts pass (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift of both levels) but flat timing, which reads setup -28.0 ps and hold -2.3 ps at SS where sign-off, timing the partitions through their views, sees none (`runs/closure.rst`).
+**Status: release 1.0 passed sign-off, but on partition views that were later found to misstate the partition; closure goes on in issue 12.** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of this build, from the RTL of commit 1f8c91c: partition run 13 after its ECO stage and top run 25 after its ninth ECO (a chain of tries on the routed top), not one `make signoff`. Both levels passed sign-off (SIGNOFF PASS kwb_part, 29 passed; SIGNOFF PASS kwb_top, 29 passed, recorded in `runs/signoff.csv`; the top with setup +3.6 ps at SS and hold +4.3 ps at FF), and so did the release runs.
+
+Flat timing, the one own check that failed on release 1.0, was then traced to the partition's timing views (`runs/closure.rst`, Flat timing and the partition's views). They took an ideal edge at every input, read the SDC before the extraction, so that their clock-to-output arcs came out about 20 ps early, and gave the top their longest paths for early paths too. The views are now taken with an 80 ps input edge, which every data input carries as its limit, read the extraction first, and the top scales the partition's arcs by 0.83 for early paths. Read with these views, release 1.0's top misses: hold -6.9 ps at SS (50 endpoints) and -3.7 ps at FF, setup -7.4 ps at one scan input, and 132 partition inputs over 80 ps.
+
+`make signoff` on a clean clone now carries the ECO stage as iterations judged by the level's own timing reading, with useful skew chosen from the slacks. Its partition, rebuilt from the clone, repeats partition run 13 (setup -5.1 ps and hold -1.8 ps before the ECO) and passes sign-off after one ECO iteration (SIGNOFF PASS kwb_part, 28 passed: setup +5.5 ps at SS, hold +8.0 ps at FF). STATUS_OF_THE_TOP
 
 ## Targets and results
 
@@ -45,14 +49,14 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Mutant 17 of the partition's draw (`insert_here[2]` stuck at 1 where the head slot of bank 2 takes an insert) survives every bench run. `make proof` proves by k-induction (SymbiYosys, smtbmc with z3) that no output of the bank queues can show it, given that no bank is offered a 65th line, which a second proof shows for the ingress. That second proof assumes that the steering queue presents a line only in the cycle after the partition's ready, which was read in the RTL and not proved. The sign-off's own proof stays undecided (`formal/README.md`).
 - A clock gate that loses its test enable is caught only on the partitions' address gates (the `registers` run fills every slot, raises `test_mode` and expects every held line to miss). The other gates are not checked, and scan shift is left to the project's own scan check on the netlists.
 - The partition's setup margin is a few ps either way: +2.1 ps in partition run 9, -5.1 ps at one endpoint in partition run 13 before its ECO, +5.2 ps after it. The thread count is fixed, and the ECO stage repairs such endpoints on the routed database.
-- The ECO stage routes anew the input nets of every flop within 5 um of a changed cell, because detailed routing stopped on such pins without access point (DRT-1231). On the top that was up to 16,717 nets, and their new routes leave the crowded strip above the partitions and come back: after the fourth ECO of top run 25, 39 pins exceeded the slew limit. Its repair had also taken every new net as wireless (EST-0027). The stage now judges changed nets by a placement estimate and puts a repeater at the centre of every routed wire with a pin over 288 ps, which took the slew misses to none, but each ECO still needs the next one's look at its own routes.
+- The ECO stage routes anew the input nets of every flop within 5 um of a changed cell, because detailed routing stopped on such pins without access point (DRT-1231). On the top that was up to 16,717 nets, and their new routes leave the crowded strip above the partitions and come back: after the fourth ECO of top run 25, 39 pins exceeded the slew limit. The stage judges changed nets by a placement estimate, puts a repeater at the centre of every routed wire with a pin over 288 ps, and runs again on its own result while its timing reading misses. That reading is the project's, not sign-off's: it matched sign-off's setup to 0.1 ps on both levels and hold on the partition, but read hold at FF in shift mode 2 ps better than sign-off on the top of try 9.
 - Top run 25 was routed on the views of partition run 11. Its ECO reads the signed-off partition's abstract and cuts the top's M6 supply stripes around the partition wires that the partition's ECO put under them (`flow/scripts/partition_power.tcl`). The partition's own flow does not yet keep M6 wires off the top's stripe tracks.
 - The shift-mode hold of the AXI4-Lite inputs is not seen with `test_mode` held at 1, because OpenSTA passes no edge through a clock gate whose test enable is held. The ECO's shift pass times both values of `test_mode` instead.
 - The trunk is built to 230 ps on the flow's estimate, and routing takes 7 to 15 ps off it. The ECO stage makes up for it by giving an early pin's buffer its LVT flavor (top run 25: 216.4 to 222.9 ps); the trunk's target itself is not raised yet.
-- Flat timing (`make check-flat-timing`) on the final layouts reads setup -28.0 ps inside partition 3 and -18.5 ps inside partition 0, and hold -2.3 ps at the top's drain data registers of partition 2, none of which sign-off shows through the partition's views; the cause is not found (`signoff/pending`, row `flat_timing`).
-- The top's database is the end of a chain of ECO runs on top run 25 (tries 3, 4, 5, 8 and 9, the ninth with the stage of commit c5be8c1), not of one `make signoff`. Its useful skew is given by register names (`KWB_ECO_LATE_FLOPS`, `KWB_ECO_EARLY_FLOPS`, `KWB_ECO_MOVE_FLOPS` in `flow/flow.mk`), found on this database; a rebuild may need others. The top's margins are small: setup +3.6 ps at SS, hold +4.3 ps at FF.
+- Flat timing (`make check-flat-timing`) on release 1.0's layouts reads setup -28.0 ps inside partition 3 and -18.5 ps inside partition 0, and hold -2.3 ps at the top's drain data registers of partition 2. The causes lie in the partition's views (see the status above), which are now written otherwise. A view's arcs remain single values, taken at an 80 ps input edge for setup and scaled by one factor (0.83) for early paths; a partition input faster than 80 ps is timed pessimistically, and the top counts the partition's own late derate twice, since sign-off takes no late derate under 5%.
+- Release 1.0's top is the end of a chain of ECO runs on top run 25 (tries 3, 4, 5, 8 and 9), not of one `make signoff`, and its margins are small (setup +3.6 ps at SS, hold +4.3 ps at FF on the old views). The ECO stage now chooses its useful skew from the slacks (`kwb_eco_useful_skew`); on the result of try 8 it picked the 8 failing read steering registers where try 9 had named 16, and met timing in one iteration (+4.2 ps setup, +10.0 ps hold at FF, try 10).
 - One mutant bench of a CI trial on a loaded machine did not start (`prlimit: ... Text file busy`), a fault of the sign-off command's runner. CI now runs the function group on four cores a level.
-- Sign-off leaves nothing of either level pending; `signoff/pending` holds the project's own flat-timing miss.
+- `signoff/pending` holds the project's own flat-timing miss of release 1.0.
 
 ## Using it
 
@@ -64,7 +68,7 @@ It runs the function group of `signoff` on both levels (design, bench, mutants),
 
 Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), `make proof`, the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make insertion-delay RUN=...` (the insertion-delay report of a routed top and partition), `make picture ODB=... PNG=...`, `make picture-top ODB=... PNG=...` (cells, partitions and macros without the power mesh) and `make picture-clock ODB=... PNG=...` (the clock nets and buffers).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes each level through its ECO stage after routing, which repairs the routed database and routes only the nets that it changes, and signs off the variants `eco` (`KWB_SIGNOFF_ECO=0` signs off the routed databases of the variant `base`). It was not run whole in this build. It takes hours and is not part of CI. The flow runs at a fixed 14 threads at each level (`KWB_PART_THREADS` and `KWB_TOP_THREADS` in `flow/flow.mk`), since placement, repair and routing come out differently at another count. On a clean clone of commit f667451 with an empty HOME, `make signoff` (then with 14 threads given on the command line) ran whole in 5 hours 3 minutes on 15 cores: the partition to GDS in 70 minutes and its sign-off in 16, the top to GDS in 2.5 hours, then the top's sign-off (37 minutes) beside the own checks (the top's scan shift, 80 minutes, the longest). It named two failed steps, as it should for this design: `signoff-part`, whose only failure was a pending row that no longer matched a miss, and `check-final`, where hold buffers, the clock window and flat timing miss as `signoff/pending` lists. The top's sign-off ended SIGNOFF OPEN, and `make power-sources` rewrote the committed bump sites byte for byte. The records of that run are partition run 9 and top run 15.
+`make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes each level through its ECO stage after routing, which repairs the routed database, routes only the nets that it changes, and runs again on its own result while the level's timing reading (`flow/scripts/eco_timing.tcl`, one mode and corner a session) misses, up to two iterations on the partition and three on the top. The stage fails when timing still misses after the last, and the variants `eco` are signed off (`KWB_SIGNOFF_ECO=0` signs off the routed databases of the variant `base`). The timing reading fails its bad input (`make -f flow/flow.mk check-eco-timing-case`, on the routed partition). It takes hours and is not part of CI. The flow runs at a fixed 14 threads at each level (`KWB_PART_THREADS` and `KWB_TOP_THREADS` in `flow/flow.mk`; the partition's ECO at 6), since placement, repair and routing come out differently at another count. MAKE_SIGNOFF_RUN
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout with its Python module, and rumur for the models. `scripts/install.sh` stops the build when one is missing.
 
