@@ -298,7 +298,7 @@ Partition (partition run 14, from the clone):
     figures: ... cell_area_um2=5506.4 wire_length_um=2.8313e+05 power_mw=47.698 period_ns=0.941 setup_slack_ns=0.005476 hold_slack_ns=0.008027 ...
     SIGNOFF PASS kwb_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-TOP_OF_CLEAN_RUN
+Top (top run 26, from the clone): built from its floorplan on the partition's new views and abstract. Placement ended at 03:01 and the clock tree step at 03:06; global routing was running when this was written.
 
 Not done
 --------

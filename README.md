@@ -8,7 +8,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 Flat timing, the one own check that failed on release 1.0, was then traced to the partition's timing views (`runs/closure.rst`, Flat timing and the partition's views). They took an ideal edge at every input, read the SDC before the extraction, so that their clock-to-output arcs came out about 20 ps early, and gave the top their longest paths for early paths too. The views are now taken with an 80 ps input edge, which every data input carries as its limit, read the extraction first, and the top scales the partition's arcs by 0.83 for early paths. Read with these views, release 1.0's top misses: hold -6.9 ps at SS (50 endpoints) and -3.7 ps at FF, setup -7.4 ps at one scan input, and 132 partition inputs over 80 ps.
 
-`make signoff` on a clean clone now carries the ECO stage as iterations judged by the level's own timing reading, with useful skew chosen from the slacks. Its partition, rebuilt from the clone, repeats partition run 13 (setup -5.1 ps and hold -1.8 ps before the ECO) and passes sign-off after one ECO iteration (SIGNOFF PASS kwb_part, 28 passed: setup +5.5 ps at SS, hold +8.0 ps at FF). STATUS_OF_THE_TOP
+`make signoff` on a clean clone now carries the ECO stage as iterations judged by the level's own timing reading, with useful skew chosen from the slacks. Its partition, rebuilt from the clone, repeats partition run 13 (setup -5.1 ps and hold -1.8 ps before the ECO) and passes sign-off after one ECO iteration (SIGNOFF PASS kwb_part, 28 passed: setup +5.5 ps at SS, hold +8.0 ps at FF). The top of that run (top run 26) is recorded in `runs/closure.rst` as far as it has gone.
 
 ## Targets and results
 
@@ -68,7 +68,7 @@ It runs the function group of `signoff` on both levels (design, bench, mutants),
 
 Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), `make proof`, the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make insertion-delay RUN=...` (the insertion-delay report of a routed top and partition), `make picture ODB=... PNG=...`, `make picture-top ODB=... PNG=...` (cells, partitions and macros without the power mesh) and `make picture-clock ODB=... PNG=...` (the clock nets and buffers).
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes each level through its ECO stage after routing, which repairs the routed database, routes only the nets that it changes, and runs again on its own result while the level's timing reading (`flow/scripts/eco_timing.tcl`, one mode and corner a session) misses, up to two iterations on the partition and three on the top. The stage fails when timing still misses after the last, and the variants `eco` are signed off (`KWB_SIGNOFF_ECO=0` signs off the routed databases of the variant `base`). The timing reading fails its bad input (`make -f flow/flow.mk check-eco-timing-case`, on the routed partition). It takes hours and is not part of CI. The flow runs at a fixed 14 threads at each level (`KWB_PART_THREADS` and `KWB_TOP_THREADS` in `flow/flow.mk`; the partition's ECO at 6), since placement, repair and routing come out differently at another count. MAKE_SIGNOFF_RUN
+`make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes each level through its ECO stage after routing, which repairs the routed database, routes only the nets that it changes, and runs again on its own result while the level's timing reading (`flow/scripts/eco_timing.tcl`, one mode and corner a session) misses, up to two iterations on the partition and three on the top. The stage fails when timing still misses after the last, and the variants `eco` are signed off (`KWB_SIGNOFF_ECO=0` signs off the routed databases of the variant `base`). The timing reading fails its bad input (`make -f flow/flow.mk check-eco-timing-case`, on the routed partition). It takes hours and is not part of CI. The flow runs at a fixed 14 threads at each level (`KWB_PART_THREADS` and `KWB_TOP_THREADS` in `flow/flow.mk`; the partition's ECO at 6), since placement, repair and routing come out differently at another count. On a clean clone of commit f667451 with an empty HOME, `make signoff` (then with 14 threads given on the command line) ran whole in 5 hours 3 minutes on 15 cores and named the steps that missed, as listed for partition run 9 and top run 15. The run of this build, on a clone brought to f9d3b7c, is recorded in `runs/closure.rst` (One make signoff on a clean clone).
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout with its Python module, and rumur for the models. `scripts/install.sh` stops the build when one is missing.
 
