@@ -52,6 +52,11 @@ Sign-off leaves nothing open on either level. The project's own checks on the fi
      - setup -28.0 ps at SS inside partition 3 (a scan input of ``u_drain.dr_data[180]``) and -18.5 ps inside partition 0 (``u_read_table.rq_ready``); hold -2.3 ps at SS at the top's drain data registers of partition 2
      - not found; sign-off times the partitions through their views, and neither the partition alone nor the top with the views shows these paths
 
+Found after release
+-------------------
+
+The partition's timing views of release 1.0 misstate the partition in three ways, which the closure record traces from the flat-timing miss (Flat timing and the partition's views). Their setup and hold values were taken at an ideal input edge, while 150 of the top's 2,480 partition inputs are driven at 80 to 281 ps. They were written with the SDC read before the extraction, so that their clock-to-output arcs came out about 20 ps early. And their delay arcs, the partition's longest paths with its late derate, served the top's early paths as well. The views are now written otherwise and the top's SDC scales the partition's arcs by 0.83 for early paths. Read with the corrected views, release 1.0's top misses hold by 6.9 ps at SS (50 endpoints) and 3.7 ps at FF (96), setup by 7.4 ps at one scan input, and has 132 partition inputs over the new 80 ps limit. Release 1.0 is therefore not signed off against views that describe its partition, and a later release is built on the corrected ones.
+
 Known weaknesses
 ----------------
 
