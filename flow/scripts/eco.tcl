@@ -141,7 +141,12 @@ if {$pass eq "func"} {
   foreach repeater $repeaters {
     set_dont_touch [get_cells [$repeater getName]]
   }
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -max_iterations 2000 -verbose
+  # Buffers are not removed: on top run 26 the incremental global router
+  # stopped (GRT-0703, no segment at a pin) two passes after a removal, and
+  # on top run 25 a removal had shown setup met on the estimate of a net
+  # whose route detours.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000 -max_iterations 2000 \
+    -skip_buffer_removal -verbose
 }
 
 # The delay cells serve hold only. Freed for the slew repair, they stood as
