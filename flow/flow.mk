@@ -259,6 +259,7 @@ $(KWB_TOP_ECO): KWB_ECO_SLEW_PS = 288
 # pins stayed at 223.0 to 224.5 ps; a floor of 225 ps moved all four pins
 # and with them every partition interface.
 KWB_ECO_PIN_FLOOR = 222
+KWB_ECO_PIN_CEILING = 231
 KWB_ECO_LEAF_SLEW = 55
 # At the top, a routed net with a pin slower than KWB_ECO_SLEW_PS at SS, 90%
 # of the cell libraries' default limit of 320 ps, gets a repeater of this
@@ -283,7 +284,8 @@ KWB_ECO_ENV = KWB_DONT_USE='$(KWB_DONT_USE)' KWB_ECO_SOURCE=$(KWB_ECO_SOURCE) \
   KWB_ECO_TARGET=$(KWB_ECO_TARGET) KWB_SCRIPTS=$(KWB_FLOW_ROOT)/flow/scripts \
   KWB_SDC=$(KWB_FLOW_ROOT)/flow/$(KWB_ECO_LEVEL)/func.sdc KWB_IN_FLOW=1 FLOW_HOME=$(FLOW_HOME) \
   KWB_ECO_LAYERS=$(KWB_ECO_LAYERS) KWB_ECO_FREE_UM=$(KWB_ECO_FREE_UM) \
-  KWB_ECO_CLOCK=$(KWB_ECO_CLOCK) KWB_ECO_PIN_FLOOR=$(KWB_ECO_PIN_FLOOR) KWB_ECO_LEAF_SLEW=$(KWB_ECO_LEAF_SLEW) \
+  KWB_ECO_CLOCK=$(KWB_ECO_CLOCK) KWB_ECO_PIN_FLOOR=$(KWB_ECO_PIN_FLOOR) KWB_ECO_PIN_CEILING=$(KWB_ECO_PIN_CEILING) \
+  KWB_ECO_LEAF_SLEW=$(KWB_ECO_LEAF_SLEW) \
   KWB_ECO_SLEW_PS=$(KWB_ECO_SLEW_PS) KWB_ECO_REPEATER=$(KWB_ECO_REPEATER) \
   KWB_ECO_LIGHT_CLOCK_BUFFER=$(KWB_ECO_LIGHT_CLOCK_BUFFER) \
   KWB_ECO_LATE_BUFFER=$(KWB_ECO_LATE_BUFFER) KWB_ECO_LATE_STAGE_PS=$(KWB_ECO_LATE_STAGE_PS) \
@@ -298,7 +300,9 @@ KWB_ECO_LOG = $(KWB_WORK)/$(KWB_ECO_LEVEL)_eco
 # up to the level's count of iterations. The result is always the variant
 # eco, and iteration N of a longer run is kept as eco_N. The stage fails
 # when timing still misses after the last. The register clock pins' slew
-# limit of 60 ps is judged at TT, which reads 6% below SS.
+# limit of 60 ps is judged at TT, which reads 6% below SS. At the top the
+# partition clock pins must also lie inside 230 +/- 10 ps, 1 ps within it.
+$(KWB_TOP_ECO): KWB_ECO_PIN_WINDOW = 221 239
 KWB_PART_ECO_ITERATIONS = 2
 KWB_TOP_ECO_ITERATIONS = 3
 KWB_ECO_CLOCK_SLEW_PS = 63
@@ -310,6 +314,7 @@ part-eco-timing top-eco-timing:
 	slow="$$($(KWB_ECO_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	fast="$$($(KWB_ECO_ORFS) -s print-FAST_LIB_FILES | sed -n 's/^[A-Z_]*: //p')"; \
 	KWB_SLOW_LIBS="$$slow" KWB_FAST_LIBS="$$fast" KWB_CLOCK_SLEW_PS=$(KWB_ECO_CLOCK_SLEW_PS) \
+	  KWB_PIN_WINDOW='$(KWB_ECO_PIN_WINDOW)' \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  bash $(KWB_FLOW_ROOT)/flow/scripts/eco_timing.sh $(KWB_ECO_LEVEL) $(KWB_ECO_SOURCE) $(KWB_ECO_TIMING_CASE)
 

@@ -99,7 +99,7 @@ source $::env(KWB_SCRIPTS)/eco_nets.tcl
 # they count as unchanged below.
 if {$pass eq "func" && $::env(KWB_ECO_CLOCK)} {
   source $::env(KWB_SCRIPTS)/eco_clock.tcl
-  foreach inst [kwb_eco_partition_pins $block $::env(KWB_ECO_PIN_FLOOR) \
+  foreach inst [kwb_eco_partition_pins $block $::env(KWB_ECO_PIN_FLOOR) $::env(KWB_ECO_PIN_CEILING) \
       [kwb_eco_late_derate $::env(KWB_SDC)]] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }

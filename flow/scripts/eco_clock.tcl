@@ -11,7 +11,10 @@
 # share their layout but the implant, so the routed wires stay as they are
 # and the nets are not routed anew. Arrivals are read at the slow corner
 # without the derate, divided by the SDC's late factor, as the trunk is
-# built. The pair buffer changes only if both its pins stay below the floor.
+# built. The pair buffer changes where one of its pins stays below the
+# floor and the other lies no later than CEILING, so that the 6 to 7 ps it
+# adds keeps both inside the window: on top run 26 u_part1 stayed at
+# 218.7 ps behind its LVT pin buffer while its pair partner lay at 223.6 ps.
 proc kwb_eco_late_derate {sdc} {
   set stream [open $sdc]
   set text [read $stream]
@@ -39,7 +42,7 @@ proc kwb_eco_lvt_master {inst} {
 }
 
 # Returns the buffers given the LVT flavor, which keep their wires.
-proc kwb_eco_partition_pins {block floor derate} {
+proc kwb_eco_partition_pins {block floor ceiling derate} {
   set pins {}
   set drivers {}
   foreach inst [$block getInsts] {
@@ -90,7 +93,8 @@ proc kwb_eco_partition_pins {block floor derate} {
     }
   }
   dict for {name values} $pairs {
-    if {[llength $values] == 2 && [tcl::mathfunc::max {*}$values] < $floor} {
+    if {[llength $values] == 2 && [tcl::mathfunc::min {*}$values] < $floor &&
+        [tcl::mathfunc::max {*}$values] <= $ceiling} {
       set pair [$block findInst $name]
       set lvt [kwb_eco_lvt_master $pair]
       if {$lvt ne "NULL" && [$pair swapMaster $lvt]} {

@@ -47,6 +47,30 @@ if {$clock_pin eq ""} {
   error "no register clock pin with a slew"
 }
 
+# PARTITION PINS
+# At the slow corner without the derate, as the clock ECO reads them.
+set pin_misses {}
+if {[info exists ::env(KWB_PIN_WINDOW)] && $::env(KWB_PIN_WINDOW) ne "" && $::env(KWB_CORNER) eq "slow"} {
+  source $::env(KWB_SCRIPTS)/eco_clock.tcl
+  lassign $::env(KWB_PIN_WINDOW) pin_low pin_high
+  set derate [kwb_eco_late_derate $::env(KWB_SDC)]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "kwb_part"} {
+      lappend pins "[$inst getName]/clk"
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no partition clock pin"
+  }
+  foreach pin $pins arrival [kwb_eco_pin_arrivals $pins $derate] {
+    puts [format "timing partition pin %s %.1f ps" $pin $arrival]
+    if {$arrival < $pin_low || $arrival > $pin_high} {
+      lappend pin_misses $pin
+    }
+  }
+}
+
 set tag "$::env(KWB_MODE) $::env(KWB_CORNER)"
 puts [format "timing %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d pins, capacitance %d pins, clock pin slew %.1f ps (%s)" \
   $tag $setup $setup_count $hold $hold_count $slew_count $cap_count $clock_slew $clock_pin]
@@ -62,6 +86,9 @@ if {$slew_count > 0 || $cap_count > 0} {
 }
 if {$clock_slew > $::env(KWB_CLOCK_SLEW_PS) && $::env(KWB_CORNER) eq "slow"} {
   lappend misses "clock pin slew over $::env(KWB_CLOCK_SLEW_PS) ps"
+}
+if {[llength $pin_misses] > 0} {
+  lappend misses "partition pins outside $::env(KWB_PIN_WINDOW) ps ([join $pin_misses {, }])"
 }
 if {[llength $misses] > 0} {
   puts "CHECK FAIL $::env(KWB_CHECK): $tag misses [join $misses {, }]"
