@@ -272,7 +272,7 @@ The hold miss of flat timing (-2.3 ps at SS at ``g_part[2].u_south.dr_data[82]``
 ECO iterations and useful skew from slacks
 ------------------------------------------
 
-The ECO stage now runs again on its own result while the level's timing misses, up to two iterations on the partition and three on the top (``flow/scripts/eco_iterate.sh``). Its timing reading (``flow/scripts/eco_timing.tcl``) takes one mode and one corner a session and looks at setup at SS, hold at SS and FF, pins over the slew and capacitance limits, and the slowest flip-flop clock pin against 63 ps at SS (60 ps at TT). On the signed-off databases it reads setup +5.2 ps and hold +8.5 ps on the partition, as sign-off does, and on the top setup +3.6 ps (sign-off +3.579 ps) and hold +6.3 ps at FF in shift mode, where sign-off reads +4.264 ps. It is 2 ps optimistic there, and sign-off stays the judge. It fails its bad input (``make -f flow/flow.mk check-eco-timing-case``, 300 ps of setup uncertainty on the partition).
+The ECO stage now runs again on its own result while the level's timing misses, up to two iterations on the partition and three on the top (``flow/scripts/eco_iterate.sh``). Its timing reading (``flow/scripts/eco_timing.tcl``) takes one mode and one corner a session and looks at setup at SS, hold at SS and FF, pins over the slew and capacitance limits, the slowest flip-flop clock pin against 63 ps at SS (60 ps at TT), and at the top the partition clock pins against 221 to 239 ps at SS without derate. On the signed-off databases it reads setup +5.2 ps and hold +8.5 ps on the partition, as sign-off does, and on the top setup +3.6 ps (sign-off +3.579 ps) and hold +6.3 ps at FF in shift mode, where sign-off reads +4.264 ps. It is 2 ps optimistic there, and sign-off stays the judge. It fails its bad input (``make -f flow/flow.mk check-eco-timing-case``, 300 ps of setup uncertainty on the partition).
 
 Useful skew is chosen from the slacks instead of register names (``kwb_eco_useful_skew`` in ``flow/scripts/eco_clock.tcl``). A register whose input misses setup while the paths it launches have time to spare captures later, behind a chain of LVT BUFx4f of about 18 ps each. The worst miss sets the count for all, limited for each register by its launched paths (30 ps left) and by a clock ceiling of 476 ps. A register on the worst hold path of one made later follows it, and a register already behind a late-clock buffer takes no second chain. Where the capture side cannot move, the register that launches the miss takes an earlier leaf, and moves to its loads if they lie more than 30 um away. Chosen after the data repairs, it saw no miss on top run 25's eighth-ECO result, because one pin swap had given the failing nets a placement estimate (+5.9 ps) where their routes detour; it now runs ahead of them, on the extraction.
 
@@ -298,7 +298,13 @@ Partition (partition run 14, from the clone):
     figures: ... cell_area_um2=5506.4 wire_length_um=2.8313e+05 power_mw=47.698 period_ns=0.941 setup_slack_ns=0.005476 hold_slack_ns=0.008027 ...
     SIGNOFF PASS kwb_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Top (top run 26, from the clone): built from its floorplan on the partition's new views and abstract. Placement ended at 03:01 and the clock tree step at 03:06; global routing was running when this was written.
+Top (top run 26, from the clone), built from its floorplan on the partition's new views and abstract:
+
+- Placement and the clock tree step took about 25 minutes. Global routing ended with 7 overflowing gcells after ten passes (M4 4, M5, M6 and M7 one each), and its last clock balancing round put the top's sinks at 458.8 to 521.3 ps (derated). Detailed routing: 30,585, 7,266, then 256, 5, 1 and 0 violations.
+- Routed, on the flow's extraction at the start of the ECO stage: setup -47.8 ps at SS, hold -26.5 ps; partition pins at 217.2, 212.6, 221.8 and 221.7 ps at SS without derate, 8 to 19 ps under their global-route estimate, as in top run 25.
+- The first ECO iteration of ``make signoff`` stopped in its setup repair with GRT-0703 (no segment of the incremental global route at a pin), two passes after the repair had removed a buffer. ``make signoff`` then named ``signoff-top-levels`` as failed and its later steps had no top to read. The setup repair now removes no buffers (c0e7e74). The clone was brought to that commit and the steps of ``make signoff`` after the top's routing were run by hand in it, in its order (``top-eco``, ``power-sources``, then ``check-final`` beside ``signoff-top``).
+- In that first iteration the partition pin buffers took their LVT flavor (pins 223.6, 218.7, 227.9 and 227.8 ps), two slow leaves were split (57.0 and 89.5 ps), and useful skew found 58 setup misses. u_part1 stayed below the window because its pair partner lay above the floor. While the iteration ran, the clone was brought to 1285936, in which the pair buffer changes in that case too and the timing reading judges the partition pins, so the next iteration takes up u_part1.
+
 
 Not done
 --------
