@@ -303,7 +303,15 @@ Top (top run 26, from the clone), built from its floorplan on the partition's ne
 - Placement and the clock tree step took about 25 minutes. Global routing ended with 7 overflowing gcells after ten passes (M4 4, M5, M6 and M7 one each), and its last clock balancing round put the top's sinks at 458.8 to 521.3 ps (derated). Detailed routing: 30,585, 7,266, then 256, 5, 1 and 0 violations.
 - Routed, on the flow's extraction at the start of the ECO stage: setup -47.8 ps at SS, hold -26.5 ps; partition pins at 217.2, 212.6, 221.8 and 221.7 ps at SS without derate, 8 to 19 ps under their global-route estimate, as in top run 25.
 - The first ECO iteration of ``make signoff`` stopped in its setup repair with GRT-0703 (no segment of the incremental global route at a pin), two passes after the repair had removed a buffer. ``make signoff`` then named ``signoff-top-levels`` as failed and its later steps had no top to read. The setup repair now removes no buffers (c0e7e74). The clone was brought to that commit and the steps of ``make signoff`` after the top's routing were run by hand in it, in its order (``top-eco``, ``power-sources``, then ``check-final`` beside ``signoff-top``).
-- In that first iteration the partition pin buffers took their LVT flavor (pins 223.6, 218.7, 227.9 and 227.8 ps), two slow leaves were split (57.0 and 89.5 ps), and useful skew found 58 setup misses. u_part1 stayed below the window because its pair partner lay above the floor. While the iteration ran, the clone was brought to 1285936, in which the pair buffer changes in that case too and the timing reading judges the partition pins, so the next iteration takes up u_part1.
+- In that first iteration the partition pin buffers took their LVT flavor (pins 223.6, 218.7, 227.9 and 227.8 ps), two slow leaves were split (57.0 and 89.5 ps), and useful skew found 58 setup misses and put 53 registers, and 3 more on their hold paths, behind 23 chains of one or two BUFx4f. The slew repair added 176 buffers on 194 nets, the setup repair reached +5.4 ps on the estimate, and hold repair added 176 cells (6 more in shift mode). Of 1,492 changed cells, 16,062 flop input nets and 19,101 nets in all were routed anew, in one round of 39 minutes to 0 violations. u_part1 stayed below the window because its pair partner lay above the floor. While the iteration ran, the clone was brought to 1285936, in which the pair buffer changes in that case too and the timing reading judges the partition pins.
+- Timing reading of the first iteration's result::
+
+    timing partition pin u_part0/clk 224.0 ps, u_part1/clk 218.8 ps, u_part2/clk 228.4 ps, u_part3/clk 227.9 ps
+    timing func slow: setup -96.4 ps (7 endpoints), hold -6.0 ps (1 endpoints), slew 53 pins, clock pin slew 48.5 ps
+    timing func fast: setup 57.3 ps (0 endpoints), hold -3.4 ps (1 endpoints), slew 52 pins
+    timing shift slow: hold -5.3 ps (1 endpoints); shift fast: hold 0.7 ps
+
+  The two worst endpoints are scan inputs of partition 3 in func mode, on routes that the iteration took up and routed anew: ``scan_in[13]`` reaches ``u_part3/scan_in[1]`` through three small buffers that the flow placed (BUFx3, BUFx3, BUFx2), one of them 218 ps at SS behind a 115 ps edge (-96.4 ps; the same path read -7.4 ps on release 1.0's top with the new views). The other five misses, -12.9 ps to -1.1 ps, are read steering registers. The second iteration started from this result.
 
 
 Not done

@@ -436,3 +436,23 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - not run
      - 0 router violations (1,244 nets routed in one round)
      - 22 cells changed: 6 late-clock buffers, 3 wire repeaters, one slew buffer, 12 hold cells
+   * - part 14
+     - partition
+     - 1f8c91c, clean clone (``make signoff``), ECO stage of bce30c6
+     - synthesis to GDS, one ECO iteration (91 minutes on 6 threads, two routing rounds), views, sign-off: SIGNOFF PASS (28 passed)
+     - -5.1 ps before the ECO (flow extraction), +5.476 ps after it (sign-off, SS)
+     - 0
+     - -1.8 ps before the ECO, +8.027 ps after it (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 5,506.4 um2 (46 cells changed by the ECO)
+   * - top 26
+     - top
+     - 1f8c91c, clean clone (``make signoff``), flow of f9d3b7c, views of part 14
+     - floorplan to GDS, then the ECO stage (first iteration stopped on GRT-0703; run again with the stage of c0e7e74, then 1285936)
+     - -47.8 ps routed (flow extraction, SS); -96.4 ps after the first ECO iteration
+     - see the closure record
+     - -26.5 ps routed; -6.0 ps at SS and -3.4 ps at FF after the first iteration
+     - 7 after ten passes
+     - 0 router violations (routed and after the first iteration)
+     - partition pins 212.6 to 221.8 ps routed, 218.8 to 228.4 ps after the first iteration
