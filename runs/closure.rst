@@ -318,8 +318,10 @@ Not done
 --------
 
 - Top run 23 was the first to start detailed routing (30,201 violations after the first pass, 7,180 after the second). It was stopped there, because with the partition's ECO beside it the machine had 3 GB of its 48 GB left.
-- Top run 25 was routed on the views of partition run 11, not on those of the signed-off partition, and its grid was cut by the ECO stage rather than built around the final abstract. A top run from the floorplan on the final views (``make signoff``) was not run in this session.
-- The trunk target on the estimate is not yet raised by the 7 to 15 ps that routing takes off it; the ECO stage's LVT swap of a pin buffer (try 5, +6.5 ps) makes up for it on the routed top.
-- The final top is the result of a chain of ECO runs (tries 3, 4, 5, 8 and 9 on the routed top, each on the one before, with the stage as committed at the time), while ``make signoff`` runs the stage once after routing. A top built from its floorplan and taken through the stage once was not run, so the number of ECO rounds that a rebuild needs is not known.
+- Top run 25 was routed on the views of partition run 11, not on those of the signed-off partition, and its grid was cut by the ECO stage rather than built around the final abstract. Top run 26 is built from its floorplan on the final views.
+- The trunk target on the estimate is not yet raised by what routing takes off it: 7 to 15 ps in top run 25 and 8 to 19 ps in top run 26 (pins 212.6 to 221.8 ps routed). The ECO stage's LVT swap of the pin buffers, and now of their pair buffer, makes up for it on the routed top.
+- Release 1.0's top is the result of a chain of ECO runs (tries 3, 4, 5, 8 and 9 on the routed top, each on the one before, with the stage as committed at the time). ``make signoff`` now repeats the stage up to three times on the top; top run 26 needed more than one iteration, and its end was not reached when this was written.
+- Try 11 (release 1.0's top, one ECO iteration on the corrected views, in a work folder of its own) was stopped twice by the kernel's out-of-memory killer, beside the clean run's partition ECO and a CI trial, and then stopped by hand to leave the memory to top run 26's detailed routing. Its repair had added 250 slew buffers on 194 nets and 515 hold cells, with setup -2.1 ps left on the estimate at ``u_part3/scan_in[3]``.
+- The func-mode paths from the top's scan inputs into the partitions' chains are timed as data paths, in sign-off too, although ``scan_en`` is held at 0 there. A false path would need a proof or a bench assertion of that hold, which the project does not have yet.
 - The first global routing step of top run 23 stopped with a Tcl parse error (missing close-bracket) right after its slew repair. Its script had been edited, one comment line shorter, while the run was going; the same block ran whole on top run 22's database in a session of its own, and the step was run again unchanged.
 - The read-ahead FIFO changes behaviour with ``test_mode`` raised while lines are held, and is not in the design.
