@@ -311,7 +311,7 @@ Top (top run 26, from the clone), built from its floorplan on the partition's ne
     timing func fast: setup 57.3 ps (0 endpoints), hold -3.4 ps (1 endpoints), slew 52 pins
     timing shift slow: hold -5.3 ps (1 endpoints); shift fast: hold 0.7 ps
 
-  The two worst endpoints are scan inputs of partition 3 in func mode, on routes that the iteration took up and routed anew: ``scan_in[13]`` reaches ``u_part3/scan_in[1]`` through three small buffers that the flow placed (BUFx3, BUFx3, BUFx2), one of them 218 ps at SS behind a 115 ps edge (-96.4 ps; the same path read -7.4 ps on release 1.0's top with the new views). The other five misses, -12.9 ps to -1.1 ps, are read steering registers. The second iteration started from this result.
+  Pictures of this result: ``runs/kwb_top_run26_eco1.png`` (cells, partitions and macros without the power grid) and ``runs/kwb_top_run26_eco1_clock.png`` (its clock nets and buffers). The two worst endpoints are scan inputs of partition 3 in func mode, on routes that the iteration took up and routed anew: ``scan_in[13]`` reaches ``u_part3/scan_in[1]`` through three small buffers that the flow placed (BUFx3, BUFx3, BUFx2), one of them 218 ps at SS behind a 115 ps edge (-96.4 ps; the same path read -7.4 ps on release 1.0's top with the new views). The other five misses, -12.9 ps to -1.1 ps, are read steering registers. The second iteration started from this result.
 
 
 Not done
