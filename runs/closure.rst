@@ -312,6 +312,16 @@ Top (top run 26, from the clone), built from its floorplan on the partition's ne
     timing shift slow: hold -5.3 ps (1 endpoints); shift fast: hold 0.7 ps
 
   Pictures of this result: ``runs/kwb_top_run26_eco1.png`` (cells, partitions and macros without the power grid) and ``runs/kwb_top_run26_eco1_clock.png`` (its clock nets and buffers). The two worst endpoints are scan inputs of partition 3 in func mode, on routes that the iteration took up and routed anew: ``scan_in[13]`` reaches ``u_part3/scan_in[1]`` through three small buffers that the flow placed (BUFx3, BUFx3, BUFx2), one of them 218 ps at SS behind a 115 ps edge (-96.4 ps; the same path read -7.4 ps on release 1.0's top with the new views). The other five misses, -12.9 ps to -1.1 ps, are read steering registers. The second iteration started from this result.
+- Second iteration (stage of 1285936): the pair buffer of ``u_part0`` and ``u_part1`` took its LVT flavor (pins 231.0, 225.7, 228.3 and 227.9 ps), useful skew put 4 more registers behind chains and passed over one already behind ``kwb_late_clock_2``, the slew repair added 16 buffers on 45 nets, the setup repair reached +5.3 ps on the estimate, and 12 hold cells; 103 cells changed, 6,595 flop input nets routed anew, one round of 35 minutes to 0 violations, 46 minutes in all. Timing reading::
+
+    timing partition pin u_part0/clk 230.7 ps, u_part1/clk 225.7 ps, u_part2/clk 228.3 ps, u_part3/clk 227.9 ps
+    timing func slow: setup -31.3 ps (2 endpoints), hold 18.3 ps, slew 0 pins, clock pin slew 48.4 ps
+    timing func fast: hold 9.2 ps, slew 0 pins
+    timing shift slow: hold 18.3 ps; shift fast: hold 9.2 ps
+    u_part3/scan_in[3] (kwb_part)        1154.63 1185.94  -31.31 (VIOLATED)
+    u_part3/scan_in[1] (kwb_part)        1179.32 1190.73  -11.42 (VIOLATED)
+
+  Every class but setup now meets on the flow's extraction, and the two setup misses are the func-mode scan inputs of partition 3. The third and last iteration started at 06:09 from this result; its end, the top's sign-off and the own checks on it fell outside this record.
 
 
 Not done
