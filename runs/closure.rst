@@ -321,7 +321,8 @@ Top (top run 26, from the clone), built from its floorplan on the partition's ne
     u_part3/scan_in[3] (kwb_part)        1154.63 1185.94  -31.31 (VIOLATED)
     u_part3/scan_in[1] (kwb_part)        1179.32 1190.73  -11.42 (VIOLATED)
 
-  Every class but setup now meets on the flow's extraction, and the two setup misses are the func-mode scan inputs of partition 3. The third and last iteration started at 06:09 from this result; its end, the top's sign-off and the own checks on it fell outside this record.
+  Every class but setup now meets on the flow's extraction, and the two setup misses are the func-mode scan inputs of partition 3.
+- Third and last iteration: useful skew found only those two misses, neither at a register; 16 cells changed, 1,736 flop input nets routed anew, one round of 27 minutes to 0 violations, 38 minutes in all. Timing reading: setup -25.2 ps at SS (2 endpoints), hold +18.3 ps at SS and +7.8 ps at FF in both modes, no slew miss, clock pins at most 48.4 ps at SS. The stage ended with "timing still misses after 3 iterations". Three iterations of the stage did not close the scan inputs of partition 3 (-96.4, -31.3 and -25.2 ps): their routes cross the partition row from the top's scan input pins through small buffers that the flow placed, and the repair judges such changed nets by a placement estimate. The top's sign-off and the own checks on this result were started by the steps after the stage and had not ended when this was written.
 
 
 Not done

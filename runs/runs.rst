@@ -450,7 +450,7 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - top
      - 1f8c91c, clean clone (``make signoff``), flow of f9d3b7c, views of part 14
      - floorplan to GDS, then the ECO stage (first iteration stopped on GRT-0703; run again with the stage of c0e7e74, then 1285936)
-     - -47.8 ps routed (flow extraction, SS); -96.4 ps after the first ECO iteration, -31.3 ps after the second (func-mode scan inputs of partition 3 only)
+     - -47.8 ps routed (flow extraction, SS); -96.4 ps after the first ECO iteration, -31.3 ps after the second and -25.2 ps after the third (func-mode scan inputs of partition 3 only)
      - see the closure record
      - -26.5 ps routed; -6.0 ps at SS and -3.4 ps at FF after the first iteration; +18.3 ps at SS and +9.2 ps at FF after the second
      - 7 after ten passes

@@ -8,7 +8,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 Flat timing, the one own check that failed on release 1.0, was then traced to the partition's timing views (`runs/closure.rst`, Flat timing and the partition's views). They took an ideal edge at every input, read the SDC before the extraction, so that their clock-to-output arcs came out about 20 ps early, and gave the top their longest paths for early paths too. The views are now taken with an 80 ps input edge, which every data input carries as its limit, read the extraction first, and the top scales the partition's arcs by 0.83 for early paths. Read with these views, release 1.0's top misses: hold -6.9 ps at SS (50 endpoints) and -3.7 ps at FF, setup -7.4 ps at one scan input, and 132 partition inputs over 80 ps.
 
-`make signoff` on a clean clone now carries the ECO stage as iterations judged by the level's own timing reading, with useful skew chosen from the slacks. Its partition, rebuilt from the clone, repeats partition run 13 (setup -5.1 ps and hold -1.8 ps before the ECO) and passes sign-off after one ECO iteration (SIGNOFF PASS kwb_part, 28 passed: setup +5.5 ps at SS, hold +8.0 ps at FF). Its top (top run 26) routed with 7 overflowing gcells at global routing and no violation, at setup -47.8 ps and hold -26.5 ps on the flow's extraction. The first ECO iteration of `make signoff` stopped in the setup repair (GRT-0703 after a buffer removal), so `make signoff` named `signoff-top-levels` as failed; buffer removal was then left out of the repair and the remaining steps were run by hand in the clone. After one iteration the top read setup -96.4 ps (func-mode scan inputs of partition 3, on routes taken up and routed anew), hold -6.0 ps, 53 pins over the slew limit and one partition pin at 218.8 ps, so the stage went on to a second iteration. After it every class met on the flow's extraction but setup, -31.3 ps and -11.4 ps at two func-mode scan inputs of partition 3, with hold +18.3 ps at SS and +9.2 ps at FF, no slew miss and the partition pins at 225.7 to 230.7 ps (`runs/closure.rst`, One make signoff on a clean clone). Issue 12 stays open: no `make signoff` has yet given SIGNOFF PASS on the top.
+`make signoff` on a clean clone now carries the ECO stage as iterations judged by the level's own timing reading, with useful skew chosen from the slacks. Its partition, rebuilt from the clone, repeats partition run 13 (setup -5.1 ps and hold -1.8 ps before the ECO) and passes sign-off after one ECO iteration (SIGNOFF PASS kwb_part, 28 passed: setup +5.5 ps at SS, hold +8.0 ps at FF). Its top (top run 26) routed with 7 overflowing gcells at global routing and no violation, at setup -47.8 ps and hold -26.5 ps on the flow's extraction. The first ECO iteration of `make signoff` stopped in the setup repair (GRT-0703 after a buffer removal), so `make signoff` named `signoff-top-levels` as failed; buffer removal was then left out of the repair and the remaining steps were run by hand in the clone. After one iteration the top read setup -96.4 ps (func-mode scan inputs of partition 3, on routes taken up and routed anew), hold -6.0 ps, 53 pins over the slew limit and one partition pin at 218.8 ps, so the stage went on. After its second iteration every class met on the flow's extraction but setup, -31.3 ps and -11.4 ps at two func-mode scan inputs of partition 3, and after its third and last -25.2 ps at the same inputs, with hold +18.3 ps at SS and +9.2 ps at FF, no slew miss and the partition pins at 225.7 to 230.7 ps (`runs/closure.rst`, One make signoff on a clean clone). Issue 12 stays open: no `make signoff` has yet given SIGNOFF PASS on the top.
 
 ## Targets and results
 
