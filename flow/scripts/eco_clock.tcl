@@ -41,14 +41,22 @@ proc kwb_eco_lvt_master {inst} {
   return [[ord::get_db] findMaster $lvt]
 }
 
+# The partition instances of the block.
+proc kwb_eco_partitions {block} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "kwb_part"} {
+      lappend partitions $inst
+    }
+  }
+  return $partitions
+}
+
 # Returns the buffers given the LVT flavor, which keep their wires.
 proc kwb_eco_partition_pins {block floor ceiling derate} {
   set pins {}
   set drivers {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "kwb_part"} {
-      continue
-    }
+  foreach inst [kwb_eco_partitions $block] {
     set net [[$inst findITerm clk] getNet]
     set driver NULL
     foreach iterm [$net getITerms] {

@@ -54,12 +54,7 @@ if {[info exists ::env(KWB_PIN_WINDOW)] && $::env(KWB_PIN_WINDOW) ne "" && $::en
   source $::env(KWB_SCRIPTS)/eco_clock.tcl
   lassign $::env(KWB_PIN_WINDOW) pin_low pin_high
   set derate [kwb_eco_late_derate $::env(KWB_SDC)]
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "kwb_part"} {
-      lappend pins "[$inst getName]/clk"
-    }
-  }
+  set pins [lmap inst [kwb_eco_partitions [ord::get_db_block]] {string cat [$inst getName] /clk}]
   if {[llength $pins] == 0} {
     error "no partition clock pin"
   }
