@@ -56,7 +56,7 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Flat timing (`make check-flat-timing`) on release 1.0's layouts reads setup -28.0 ps inside partition 3 and -18.5 ps inside partition 0, and hold -2.3 ps at the top's drain data registers of partition 2. The causes lie in the partition's views (see the status above), which are now written otherwise. A view's arcs remain single values, taken at an 80 ps input edge for setup and scaled by one factor (0.83) for early paths; a partition input faster than 80 ps is timed pessimistically, and the top counts the partition's own late derate twice, since sign-off takes no late derate under 5%.
 - Release 1.0's top is the end of a chain of ECO runs on top run 25 (tries 3, 4, 5, 8 and 9), not of one `make signoff`, and its margins are small (setup +3.6 ps at SS, hold +4.3 ps at FF on the old views). The ECO stage now chooses its useful skew from the slacks (`kwb_eco_useful_skew`); on the result of try 8 it picked the 8 failing read steering registers where try 9 had named 16, and met timing in one iteration (+4.2 ps setup, +10.0 ps hold at FF, try 10).
 - One mutant bench of a CI trial on a loaded machine did not start (`prlimit: ... Text file busy`), a fault of the sign-off command's runner. CI now runs the function group on four cores a level.
-- `signoff/pending` holds the project's own flat-timing miss of release 1.0.
+- `signoff/pending` holds the project's own flat-timing miss of release 1.0 and the top's slack and electrical misses: release 1.0's top read with the corrected views, and top run 26 after its last ECO iteration (setup -25.2 ps at two func-mode scan inputs of partition 3, on the flow's extraction; its sign-off had not ended at commit 9113908).
 
 ## Using it
 
