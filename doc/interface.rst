@@ -237,7 +237,7 @@ Write lines
 - A line goes to partition ``addr[1:0]``. It is full when all 32 byte enables are set and partial otherwise.
 - The line leaves its landing FIFO when it is written into its partition's steering queue. In that cycle ``cpK_valid`` is high with the line's tag and ``ingK_credit`` is high, which returns the credit. Every accepted line completes exactly once, and the lines of one lane complete in the order in which they were accepted. Each lane carries at most one completion per cycle.
 - A full line drains on ``drN`` with ``fetch`` = 0, its address, its slot, its data and ``crc``. Each drain takes one drain credit.
-- A partial line first fetches. When every older line in its bank has drained, the partition sends ``fetch`` = 1 with the line's address and slot, taking one drain credit. The controller returns the old line on ``rrN`` with ``fetch`` = 1, ``id`` = slot and the old data. Bytes whose enable was 0 are taken from the return, the others from the line, and the line then drains with the merged data.
+- A partial line first fetches. When every older line in its bank has drained, the partition sends ``fetch`` = 1 with the line's address and slot, taking one drain credit. The controller returns the old line on ``rrN`` with ``fetch`` = 1, ``id`` = slot and the old data. Bytes whose enable was 0 are taken from the return, the others from the line, and the line then drains with the merged data. A fetch is outstanding from the cycle after it appears on ``drN`` until its return.
 - Lines to one address drain in the order in which they were accepted, and so do all lines of one bank. Lines of different banks may drain in any order.
 - A partition drains one line per cycle when it holds ready lines and drain credits. It holds at most 63 drain credits, and a controller never grants more than that many beyond the drains and fetches that it has received.
 
@@ -256,7 +256,7 @@ Read commands and hazard verdicts
 - A controller that receives ``hit`` = 0 may read DRAM at once. After ``hit`` = 1 it reads once ``drN`` has shown the named slot with ``fetch`` = 0, which is the last older line to the address.
 - Write-after-read: a line that is younger than a pending read to its address does not drain until the read's return has been presented on ``rrN`` (``fetch`` = 0, ``id`` = the read's tag). Such a line may still fetch.
 - A read is pending from its acceptance until its return. The controller returns a read only after its verdict.
-- Latency: with no older request to its partition waiting in the block and room in the partition's read table (16 pending reads), the verdict appears 6 cycles after the cycle in which the command was presented, and never more than 8.
+- Latency: with no older request to its partition waiting in the block and room in the partition's read table (16 pending reads), the verdict appears 6 cycles after the cycle in which the command was presented, and never more than 8. Room means fewer than 16 pending reads when the command is presented, not counting a read whose return was presented in an earlier cycle. A read presented in the cycle of the return that frees the last entry takes 7 cycles. A request waits in the block until its partition has taken it, so a line in its partition's steering queue counts.
 
 Outcome where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +276,7 @@ Outcome where requests meet
      - they drain in the order of acceptance
    * - two reads to one partition on both read ports in one cycle
      - ``rc0`` is older: its verdict comes first, and both verdicts count the same older lines
-   * - a fetch return and a line entering the partition, on the data macros' one write port
+   * - a fetch return, dropped or not, and a line entering the partition, on the data macros' one write port
      - the fetch return is written first and the line enters one cycle later; only throughput is seen
    * - a read return that retires a read in the cycle in which a younger line to its address enters the partition
      - the line does not wait for the retired read
@@ -294,7 +294,7 @@ Outcome where requests meet
 Throughput
 ~~~~~~~~~~
 
-- Both lanes together take two lines per cycle with uniformly random addresses when drain credits keep up (at least 1.95 lines per cycle measured over a sustained run).
+- Both lanes together take two full lines per cycle with uniformly random addresses when drain credits keep up (at least 1.95 lines per cycle measured over a sustained run). Partial lines lower the figure, since each also takes a fetch and a fetch return in its partition. Reads to a partition share its intake with lines, and each read in a stream of lines takes the place of one line.
 - One partition takes and drains one full line per cycle.
 
 Resets
@@ -337,7 +337,7 @@ Cycles after ``axi_aresetn``
 Registers
 ---------
 
-Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes honour ``wstrb``. A read or write of an address not listed gets ``SLVERR`` (``resp`` = 2) and read data 0. A write to a read-only register is ignored with ``OKAY``. Counters wrap, and are cleared by ``rst_n`` only.
+Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes honour ``wstrb``. A read or write of an address not listed gets ``SLVERR`` (``resp`` = 2) and read data 0. A write to a read-only register is ignored with ``OKAY``. Bits that the table does not list read 0, and writes to them are ignored. Counters wrap, and are cleared by ``rst_n`` only.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes hon
    * - 0x004
      - ``CONTROL``
      - RW
-     - [3:0] ``drain_enable``, one bit per partition; a partition whose bit is 0 sends no drain and no fetch
+     - [3:0] ``drain_enable``, one bit per partition; a partition whose bit is 0 sends no drain and no fetch, and a change applies to ``drN`` from the sixth cycle after the write's handshake
      - 0x0000_000F
    * - 0x008
      - ``ERROR``
@@ -365,7 +365,7 @@ Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes hon
    * - 0x010 + 4N
      - ``PART_STATUS`` N (N = 0 to 3)
      - RO
-     - [6:0] lines held by partition N, [12:8] reads pending in its read table
+     - [6:0] lines in partition N's 64 slots (lines still in its steering queue in the top are not counted), [12:8] reads pending in its read table
      - 0
    * - 0x020
      - ``LANE_STATUS``
@@ -393,5 +393,6 @@ Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes hon
      - [15:0] stale read returns, [31:16] stale fetch returns
      - 0
 
-- ``tag_reuse`` is set when a read is accepted with a tag that is already pending, or when both read ports present one tag in one cycle. A tag is pending from the acceptance of its read until a read return with that tag arrives on any ``rrN``.
-- Status and counters are exact once traffic has stopped for 16 cycles.
+- ``tag_reuse`` is set when a read is accepted with a tag that is already pending, or when both read ports present one tag in one cycle. A tag is pending from the acceptance of its read until a read return with that tag arrives on any ``rrN``. A read presented in the cycle of the return that ends its tag's pending state does not reuse the tag.
+- An error whose cause is presented within 6 cycles before the write handshake of a clear of ``ERROR`` may be cleared by it or stay set. A later one always sets its bit.
+- Status and counters are exact once traffic has stopped for 16 cycles. While traffic runs, ``PART_STATUS`` and ``LANE_STATUS`` leave out lines on their way between units and can read up to 4 below the lines held, because a landing FIFO counts a line from its port register to its pop and a partition from the end of P0 to its drain pick.

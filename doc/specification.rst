@@ -298,8 +298,8 @@ RTL is frozen at commit 8589959. Later RTL changes need a reason from a report, 
      - Partition
      - Top
    * - cells at synthesis
-     - 28,841 (estimate 24,000)
-     - 33,189 of its own (estimate 13,000)
+     - 29,409 in partition run 15 (estimate 24,000)
+     - 37,576 of its own in top run 26 (estimate 13,000)
    * - standard cell area with scan flops
      - 4,894 um2
      - about 5,900 um2
@@ -327,16 +327,16 @@ Sizes
      - Estimate
      - Macros
    * - partition
-     - 28,841 each
+     - 29,409 each (partition run 15)
      - 24,000
      - 5 each
    * - top
-     - 33,189 of its own
+     - 37,576 of its own (top run 26)
      - 13,000
      - 10
    * - total
-     - about 148,500
+     - about 155,200
      - 109,000
      - 30
 
-The first estimates are corrected to these counts. The top's own count is higher than planned because of the per-partition order queues (128 entries each), the three-entry steering queues of 310 bits, the landing FIFOs' partition flops and line registers, and the registers added for timing, and it stays within the locked planned size of 26,000 times 1.5 that sign-off allows. The partition's count includes 6,985 flops, most of them in the address table.
+The first estimates are corrected to these counts. The top's own count is higher than planned because of the per-partition order queues (128 entries each), the three-entry steering queues of 310 bits, the landing FIFOs' partition flops and line registers, and the registers added for timing, and it stays within the locked planned size of 26,000 times 1.5 that sign-off allows. At the first synthesis the partition's 28,841 cells included 6,985 flops, most of them in the address table.

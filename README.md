@@ -34,9 +34,9 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Hold buffers | under 10% of cell area | 4.31% partition, 9.92% top, 5.79% whole design (partition run 14, top run 26 after its sixth ECO iteration; 9.9955% top after the fourth) | `make check-final` hold buffer check |
 | SLVT share of cells | at most 28% | 8.5% partition, 5.9% top, 7.8% whole design (routed) | `make check-final`, partition run 14 and top run 26 |
 | Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (partition run 14); 1.16% top (top run 26 after its sixth ECO iteration) | sign-off |
-| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 13's ECO |
-| Partition power at SS | (estimate) | 47.7 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 13's ECO |
-| Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and 33,910 | sign-off size check, partition run 9 and top run 15 |
+| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 15 |
+| Partition power at SS | (estimate) | 47.7 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 15 |
+| Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and 37,576 | sign-off size check, partition run 15 and top run 26 |
 | Top global routing | no overflow | 0 after ten passes with the landing macros in two groups (top runs 20 and 22); 1,826 in top run 17 with one row and read queues of eight entries; 101 gcells in top run 15 | global routing step, top runs 17 to 22 |
 | Top setup at SS, hold at FF | 0 ps or better | +4.6 ps setup, +8.3 ps hold at FF (both modes), on partition views with derated checks (top run 26 after its sixth ECO iteration); -47.8 and -26.5 ps routed before the ECO; release 1.0: +3.6 and +4.3 ps on the earlier views | sign-off, top run 26 |
 | Top slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over either at any corner (top run 26 after its sixth ECO iteration; clock pins at most 48.3 ps at SS on the flow's extraction) | sign-off, top run 26 |
