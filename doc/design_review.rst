@@ -90,7 +90,7 @@ The plan was reviewed before design work by reviewers who had only the hand-off 
    * - R2-1
      - Lines L1 and L2 to A are pending when read R to A arrives, or only L1 is. Both give ``hit`` = 1 and then a drain of L1, so the controller cannot tell when R is safe.
      - serious
-     - The verdict carries ``vdN_slot``, the slot of the youngest older pending line. Its drain comes after the verdict, because a bank is not picked while a read to it is in R0.
+     - The verdict carries ``vdN_slot``, the slot of the youngest older pending line. Its drain comes after the verdict, because a bank head is not picked for a drain while a read to its address is in R0.
      - message and pipeline models; ``test=hazard`` (several pending lines to one address)
    * - R2-2
      - Line L and read R to A are handed over in one cycle (L older). L's search includes R's new entry, L waits for R and the controller waits for L.

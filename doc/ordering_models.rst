@@ -24,9 +24,9 @@ Pipeline model
 ``model/kwb_pipeline.m`` has one rule, a clock cycle, whose parameters are the inputs of that cycle: a line and a read handed over by the top, the read whose return the partition takes, and a drain credit. The stages follow the Kapuas-WB specification, section Pipeline:
 
 - P0 holds the line and its slot from the free list, and searches the read table. The search leaves out the read that enters R0 in the same cycle and an entry that retires in the same cycle. At the end of P0 the address-table entry is written with its mask and its youngest bit, and the youngest bit of older entries to the address is cleared.
-- A line in P1 is not picked, because its macros are being written.
 - R0 holds the read, whose read-table entry is written as it enters. Its lookup compares the address table and the line in P0, and names the P0 line when it matches, otherwise the matching entry with the youngest bit. R1 and R2 carry the result to the verdict port register, so a verdict is on ``vdN`` three cycles after R0.
-- D0 picks the bank head when its mask is clear, its line is past P1, a credit is held and no read to the bank is in R0 (with one bank, no read at all). The entry and slot are freed at the end of D0, and the drain is on ``drN`` three cycles after D0, through D1, D2 and the port register.
+- D0 picks the bank head when its mask is clear, a credit is held and the read hold is not set. As in the RTL, a line can be picked in the cycle after its P0, because its macros are written at the end of P0. The entry and slot are freed at the end of D0, and the drain is on ``drN`` three cycles after D0, through D1, D2 and the port register.
+- The read hold is a register, as in the RTL. At the end of a cycle it is set when the read handed over for R0 has the address of the bank head that the bank holds after that cycle's pick and insert. It therefore stops a head to the address of the read in R0 and nothing else.
 - The top hands over a line and a read in one cycle only when the line is older.
 
 The controller reads DRAM and allows a read's return by the same rule as in the message model. A return may come from the cycle after the controller's read, one cycle earlier than the read-return port register allows, which only adds cases.
@@ -34,7 +34,7 @@ The controller reads DRAM and allows a read's return by the same rule as in the 
 Sizes
 -----
 
-The sizes are the smallest at which the requests collide: two slots and two read entries let one line be held by one read while a second read names it, and three lines give two pending lines to one address beside a line to another address or partition.
+The sizes are the smallest at which the requests collide: two slots and two read entries let one line be held by one read while a second read names it, and three lines give two pending lines to one address beside a line to another address or partition. The pipeline model has two drain credits, so that the bank can be picked in two cycles running and a line that a pick moves up to the head meets a read to its address in R0. With one credit a read hold that missed that case passed every check.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ The sizes are the smallest at which the requests collide: two slots and two read
      - not modelled
    * - slots, read-table entries, drain credits
      - 2, 2 and 1
-     - 2, 2 and 1
+     - 2, 2 and 2
 
 What the models leave out
 -------------------------
@@ -62,8 +62,8 @@ What the models leave out
 - The top's order is a queue of sources, not counts, so the wrap of narrow counts (DR-9) cannot arise in the model.
 - The message model has no cycles. Requests of one cycle appear in one of the orders the checker picks, and same-cycle cases are left to the pipeline model.
 - Partition 1 takes no reads, and completions, lane credits, AXI4-Lite and resets are outside both models.
-- The pipeline model has full lines only, so no fetch, no fetch-return stall of ingress and no ``in_ready`` timing. It has one bank, so the round-robin pick is not exercised. ``in_ready`` and ``rq_ready`` are reduced to a free slot or entry in the cycle of the hand-over.
-- The pipeline model takes the registered head-ready bit as the current state of the bank head, and computes the youngest match in R0 rather than from the R1 match vector. The RTL must give the same result. The youngest bits do not change between R0 and R1 for any line older than the read.
+- The pipeline model has full lines only, so no fetch, no fetch that the read hold lets pass, no fetch-return stall of ingress and no ``in_ready`` timing. It has one bank, so the round-robin pick is not exercised. ``in_ready`` and ``rq_ready`` are reduced to a free slot or entry in the cycle of the hand-over.
+- The pipeline model takes the registered head-ready bit as the current state of the bank head, and computes the youngest match in R0 rather than from the R1 match vector. The RTL compares the addresses one cycle before R0 and registers the result, and a slot written from P0 in that cycle takes the compare of the P0 line. The RTL must give the same result. The youngest bits do not change between R0 and R1 for any line older than the read.
 
 Properties
 ----------
@@ -104,7 +104,7 @@ Every rule of the message model moves a request on, so every run ends. A run tha
 Results
 -------
 
-Times are for the verifier alone, on two threads, over four runs of ``make model``.
+Times are for the verifier alone, on two threads, over four runs of ``make model`` for the message model and five runs of its verifier for the pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +122,8 @@ Times are for the verifier alone, on two threads, over four runs of ``make model
      - 25 to 28 s
      - no error
    * - pipeline model
-     - 70,805
-     - 5 to 6 s
+     - 71,065
+     - 4 to 5 s
      - no error
 
 The whole target, with translation and compilation of thirteen verifiers, takes three to four minutes. The design passes in both models. Every defect below, set back into the model, is caught.
@@ -159,7 +159,7 @@ Cycle 1 in a pipeline trace is the first cycle in which a request is in P0 or R0
      - Two lines to one address held by withheld credits, then a read. Expect ``hit`` = 1 with the second line's slot, and check the data read after that drain.
    * - OM-4 (DR-3)
      - ``FAULT_ALLOCATE_AT_R2``
-     - R0 to A is in R0 in cycle 1. W0 to A is in P0 in cycle 2 while R0 is in R1 and not yet in the table, so W0's mask stays clear. W0 drains in cycle 7, before R0's return.
+     - W0 and R0 to A are in P0 and R0 in cycle 1. W1 to A is in P0 in cycle 2 while R0 is in R1 and not yet in the table, so W1's mask stays clear. W1 drains in cycle 6, before R0's return.
      - The read-table entry is written as the read enters R0, and a P0 line searches every entry but the two left out.
      - A read and then a line to one address at offsets of 1 to 4 cycles, with the return delayed. The line does not drain before the return.
    * - OM-5 (DR-4)
@@ -178,13 +178,13 @@ Cycle 1 in a pipeline trace is the first cycle in which a request is in P0 or R0
      - The top hands over a line and a read in one cycle only when the line is older. An older read goes first and the line one cycle later.
      - ``rc0`` to A presented one cycle before ``ing0`` to A. Expect ``hit`` = 0, and the line does not drain before the read's return.
    * - OM-8
-     - ``FAULT_NO_R0_BLOCK``
-     - W0 and R0 to A in cycle 1, W1 to A in cycle 2. R1 to A is in R0 in cycle 3 while W0 is picked, and W0 drains in cycle 6, the cycle of R1's verdict. With W1 sent to B instead, R1's verdict names W0 itself, whose drain the controller then never sees after the verdict (run once by hand with the wider assertion off).
-     - No line to a read's address appears on ``drN`` in the cycle of the read's verdict. A bank is not picked while a read to it is in R0.
+     - ``FAULT_NO_READ_HOLD``
+     - W0 and R0 to A in cycle 1, W1 and R1 to A in cycle 2. W0 entered the empty bank as its head and is picked in cycle 2 while R1 is in R0, and W0 drains in cycle 5, the cycle of R1's verdict. With W1 sent to B instead, R1's verdict names W0 itself, whose drain the controller then never sees after the verdict (run by hand with the wider assertion off).
+     - No line to a read's address appears on ``drN`` in the cycle of the read's verdict. A bank head to the address of the read in R0 is not picked for a drain.
      - Bench assertion on every verdict: no drain to its address in that cycle, and ``hit`` equals the bench's count of older lines not drained before that cycle. Stimulus: a read to an address whose line is at its bank head with credits, at offsets of 0 to 4 cycles.
    * - OM-9
      - ``FAULT_DRAIN_STAGE``
-     - As OM-8 with a fourth drain register. W0 is picked in cycle 3 and R1 is in R0 in cycle 4, so R1 does not count W0, yet W0 drains in cycle 7, the verdict's cycle.
+     - W0 and R0 to A in cycle 1, W1 to A in cycle 2. W0 is picked in cycle 2 and R1 to A is in R0 in cycle 3, so R1 does not count W0, yet with a fourth drain register W0 drains in cycle 6, the verdict's cycle.
      - A drain reaches ``drN`` exactly as many cycles after D0 (3) as a verdict reaches ``vdN`` after R0. A stage added to one path must be added to the other.
      - As OM-8.
 

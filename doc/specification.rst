@@ -114,7 +114,8 @@ Pipeline
 
 - The bank pick is a loop (pick, head update, new head's readiness) that closes in one cycle, so head-ready bits are registered per bank and never computed from a 64-way mux in the same cycle as the pick.
 - A line and a read are handed over in one cycle only when the line is older. A line in P0 therefore leaves the read in R0 out of its search, and counts the reads in R1, R2 and the table. An entry that retires in the same cycle is left out too.
-- A bank is not picked in the cycle in which a read to it is in R0. With one port register after D2 and one after R2, a line counted by a lookup in cycle r drains on the port after cycle r+3, which is the verdict's cycle, and a line picked before r has drained on the port by cycle r+2.
+- A bank head is not picked for a drain in the cycle in which a read to the head's address is in R0. A fetch of that head may be picked, and so may the head of any other bank or a head to another address of the same bank. With one port register after D2 and one after R2, a line picked in cycle r drains on the port in cycle r+3, which is the verdict's cycle of the read in R0 in cycle r. A line to the read's address that the lookup counts therefore drains after that cycle, and a line picked before r has drained on the port by cycle r+2.
+- The hold is a registered bit per bank, formed in the cycle before R0, so that the pick only reads it. In that cycle the address table compares the read that enters R0 with every entry and registers the result for the lookup in R0. The bank queues take the bit of the line that will be the bank head in R0: the head, the second when the head is popped in that cycle, or the line in P0 when it enters the bank as its head.
 - The data macros have one write port. A fetch return is delayed inside the partition until the cycle that the partition kept free by lowering ``in_ready`` one cycle ahead.
 
 Top

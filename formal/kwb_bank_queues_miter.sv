@@ -12,7 +12,10 @@ module kwb_bank_queues_miter (
   input  logic         state_full,
   input  logic [15:0]  state_mask,
   input  logic [15:0]  retire,
-  input  logic [15:0]  blocked_banks,
+  input  logic         read_valid,
+  input  logic [3:0]   read_bank,
+  input  logic [63:0]  read_match,
+  input  logic         read_p0_match,
   input  logic         drain_enable,
   input  logic         dr_credit,
   input  logic         capture_valid,
@@ -92,7 +95,7 @@ module kwb_bank_queues_miter (
 
   // REGISTER COMPARISON
   logic        same_registers;
-  logic        same_heads;            // heads of every bank but bank 2
+  logic        same_heads;            // heads and read holds of every bank but bank 2
   logic        same_bank2_head;
   logic [15:0] same_fetch_be;
 
@@ -136,11 +139,13 @@ module kwb_bank_queues_miter (
       if (b != 2)
         same_heads = same_heads && u_original.head[b] == u_mutant.head[b] &&
                      u_original.head_full[b] == u_mutant.head_full[b] &&
-                     u_original.head_mask[b] == u_mutant.head_mask[b];
+                     u_original.head_mask[b] == u_mutant.head_mask[b] &&
+                     u_original.read_hold[b] == u_mutant.read_hold[b];
 
     same_bank2_head = u_original.head[2] == u_mutant.head[2] &&
                       u_original.head_full[2] == u_mutant.head_full[2] &&
-                      u_original.head_mask[2] == u_mutant.head_mask[2];
+                      u_original.head_mask[2] == u_mutant.head_mask[2] &&
+                      u_original.read_hold[2] == u_mutant.read_hold[2];
   end
 
   // COMMON START
@@ -164,8 +169,9 @@ module kwb_bank_queues_miter (
       assume (u_original.count[insert_bank] < 7'd64);
 
   // INVARIANTS
-  // The copies differ only in the head registers of bank 2, and only while bank 2 is empty. A search
-  // for a trace leaves these out (KWB_PORTS_ONLY), so that it stops at a difference on the ports.
+  // The copies differ only in the head registers and read hold of bank 2, and only while bank 2 is
+  // empty. A search for a trace leaves these out (KWB_PORTS_ONLY), so that it stops at a difference
+  // on the ports.
 `ifndef KWB_PORTS_ONLY
   always_comb
     if (started) begin

@@ -5,7 +5,7 @@ const
   SLOTS: 2;
   READ_ENTRIES: 2;
   ADDRESSES: 2;                     -- both in bank 0
-  CREDIT_LIMIT: 1;
+  CREDIT_LIMIT: 2;                  -- two picks in a row
 
 -- DEFECTS
 -- Each one set to 1 makes a known mistake, so that the checks are seen to fail. All are 0
@@ -14,7 +14,7 @@ const
   FAULT_ALLOCATE_AT_R2: 0;          -- read entry searchable by lines only from R2
   FAULT_NO_RETIRE_BYPASS: 0;        -- line search counts an entry that retires in its cycle
   FAULT_SEARCH_NEW_READ: 0;         -- line search counts the read that enters R0 with it
-  FAULT_NO_R0_BLOCK: 0;             -- bank pick ignores a read to the bank in R0
+  FAULT_NO_READ_HOLD: 0;            -- bank pick ignores a read in R0 to the head's address
   FAULT_READ_FIRST: 0;              -- top may hand over an older read with a younger line
   FAULT_DRAIN_STAGE: 0;             -- one more drain register between D2 and the port
 
@@ -69,7 +69,6 @@ type
     address: address_t;
     line: line_t;
     youngest: boolean;
-    fresh: boolean;                 -- line in P1, macros being written
     mask: array [entry_t] of boolean;
   end;
 
@@ -109,6 +108,7 @@ var
   verdict_port: verdict_stage_t;
 
   -- DRAIN PATH
+  read_hold: boolean;               -- bank head is to the address of the read in R0
   d1: line_stage_t;
   d2: line_stage_t;
   d3: line_stage_t;                 -- only with FAULT_DRAIN_STAGE
@@ -206,6 +206,7 @@ begin
   r2.valid := false;
   verdict_port.valid := false;
 
+  read_hold := false;
   undefine d1;
   undefine d2;
   undefine d3;
@@ -239,6 +240,7 @@ var
   lookup_slot: slot_t;
   pick: boolean;
   picked: slot_t;
+  head_inserted: boolean;           -- the P0 line became the bank head
   l: line_t;
   r: read_t;
   e: entry_t;
@@ -375,15 +377,19 @@ begin
   end;
 
   -- D0 BANK PICK
-  -- With one bank, every read in R0 is a read to the bank.
+  -- The hold was set at the end of the previous cycle, as in the RTL.
   pick := false;
   if bank_count > 0 & credits > 0 then
     picked := bank_queue[0];
-    if !address_table[picked].fresh & mask_clear(picked) then
-      if r0_valid & FAULT_NO_R0_BLOCK = 0 then
-        cover "read in R0 holds a ready bank" true;
+    if mask_clear(picked) then
+      if read_hold & FAULT_NO_READ_HOLD = 0 then
+        cover "read in R0 holds a head to its address" true;
       else
         pick := true;
+        if r0_valid then
+          cover "head to another address drains while a read is in R0"
+            address_table[picked].address != r0_address;
+        end;
       end;
     end;
   end;
@@ -435,11 +441,6 @@ begin
   end;
 
   -- ADDRESS TABLE UPDATE
-  for k: slot_t do
-    if address_table[k].valid then
-      address_table[k].fresh := false;
-    end;
-  end;
   if pick then
     undefine address_table[picked];
     address_table[picked].valid := false;
@@ -467,6 +468,7 @@ begin
   end;
 
   -- P0 INSERT
+  head_inserted := p0_valid & bank_count = 0;
   if p0_valid then
     for k: slot_t do
       if address_table[k].valid then
@@ -480,7 +482,6 @@ begin
       entry.address := p0_address;
       entry.line := p0_line;
       entry.youngest := true;
-      entry.fresh := true;
       for k: entry_t do
         entry.mask[k] := search[k];
       end;
@@ -535,6 +536,19 @@ begin
     undefine r0_read;
     undefine r0_address;
     undefine r0_entry;
+  end;
+
+  -- HOLD FOR THE NEXT CYCLE
+  -- The read entering R0 is compared with the head that the bank has after this cycle's pick
+  -- and insert.
+  read_hold := false;
+  if read_in != ADDRESSES & bank_count > 0 then
+    if address_table[bank_queue[0]].address = read_in then
+      read_hold := true;
+      cover "line from P0 that becomes the head is held for a read in R0" head_inserted;
+      cover "line that a pick moves up to the head is held for a read in R0, with a credit left"
+        pick & credits > 0;
+    end;
   end;
 
   -- DRAIN CREDIT

@@ -105,8 +105,8 @@ run pipeline_search_new_read  kwb_pipeline.m off 'invariant "no stale write-afte
   FAULT_SEARCH_NEW_READ=1
 run pipeline_new_read_deadlock kwb_pipeline.m off 'liveness property "every request can complete" violated' \
   FAULT_SEARCH_NEW_READ=1 CHECK_BIT_AGE=0
-run pipeline_no_r0_block      kwb_pipeline.m off "drains in the verdict's cycle" \
-  FAULT_NO_R0_BLOCK=1
+run pipeline_no_read_hold     kwb_pipeline.m off "drains in the verdict's cycle" \
+  FAULT_NO_READ_HOLD=1
 run pipeline_drain_stage      kwb_pipeline.m off "drains in the verdict's cycle" \
   FAULT_DRAIN_STAGE=1
 run pipeline_read_first       kwb_pipeline.m off "hit names a slot that is not the youngest" \

@@ -116,7 +116,6 @@ module kwb_part #(
   logic         r0_valid;
   logic [23:2]  r0_addr;
   logic [5:0]   r0_tag;
-  logic [15:0]  blocked_banks;
   logic [15:0]  retire;
   logic [15:0]  search_mask;
 
@@ -131,7 +130,6 @@ module kwb_part #(
     .r0_valid      (r0_valid),
     .r0_addr       (r0_addr),
     .r0_tag        (r0_tag),
-    .blocked_banks (blocked_banks),
     .return_valid  (rr_valid && !rr_fetch),
     .return_tag    (rr_id),
     .retire        (retire),
@@ -144,6 +142,8 @@ module kwb_part #(
   // ADDRESS TABLE
   logic             append_valid;
   logic [5:0]       append_slot;
+  logic [LINES-1:0] lookup_match;
+  logic             lookup_p0_match;
   logic [LINES-1:0] lookup_youngest;
   logic [5:0]       link_slot;
   logic [5:0]       link_next;
@@ -164,7 +164,9 @@ module kwb_part #(
     .insert_mask     (search_mask),
     .append_valid    (append_valid),
     .append_slot     (append_slot),
-    .lookup_addr     (r0_addr),
+    .lookup_addr     (rq_addr),
+    .lookup_match    (lookup_match),
+    .lookup_p0_match (lookup_p0_match),
     .lookup_youngest (lookup_youngest),
     .freed_valid     (freed_valid),
     .freed_slot      (freed_slot),
@@ -200,7 +202,10 @@ module kwb_part #(
     .state_full    (state_full),
     .state_mask    (state_mask),
     .retire        (retire),
-    .blocked_banks (blocked_banks),
+    .read_valid    (rq_valid),
+    .read_bank     (rq_addr[5:2]),
+    .read_match    (lookup_match),
+    .read_p0_match (lookup_p0_match),
     .drain_enable  (drain_enable),
     .dr_credit     (dr_credit),
     .pick_valid    (pick_valid),

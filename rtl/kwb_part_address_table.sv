@@ -15,9 +15,11 @@ module kwb_part_address_table #(
   input  logic              append_valid,     // the new line follows this slot in its bank queue
   input  logic [5:0]        append_slot,
 
-  // LOOKUP FROM R0
-  input  logic [23:2]       lookup_addr,
-  output logic [LINES-1:0]  lookup_youngest,
+  // LOOKUP
+  input  logic [23:2]       lookup_addr,      // read entering R0
+  output logic [LINES-1:0]  lookup_match,     // slots whose line is to lookup_addr
+  output logic              lookup_p0_match,  // the line in P0 is to lookup_addr
+  output logic [LINES-1:0]  lookup_youngest,  // R0
 
   // DRAIN, FILL AND RETIRE
   input  logic              freed_valid,
@@ -79,8 +81,15 @@ module kwb_part_address_table #(
     end
 
   // ADDRESSES AND COMPARES
+  // The lookup address is compared one cycle before R0 and the result registered, because the bank
+  // queues need it in that cycle to hold a head to the read's address. A slot written from P0 then
+  // takes the compare of the P0 line.
   // An entry drained in the previous cycle is still valid for one cycle, and the lookup leaves it out.
   // Each address register is written once per line, so it sits behind its own clock gate.
+  logic [LINES-1:0] lookup_hit;    // line is to the address of the read in R0
+
+  assign lookup_p0_match = insert_addr == lookup_addr;
+
   for (genvar i = 0; i < LINES; i++) begin : g_entry
     logic        entry_clk;
     logic [23:2] addr;
@@ -96,8 +105,12 @@ module kwb_part_address_table #(
       addr <= insert_addr;
 
     assign insert_match[i] = valid[i] && (addr == insert_addr);
-    assign lookup_youngest[i] = valid[i] && !freed[i] && youngest[i] && (addr == lookup_addr);
+    assign lookup_match[i] = insert_here[i] ? lookup_p0_match : (addr == lookup_addr);
+    assign lookup_youngest[i] = valid[i] && !freed[i] && youngest[i] && lookup_hit[i];
   end
+
+  always_ff @(posedge clk)
+    lookup_hit <= lookup_match;
 
   // READ PORTS
   always_comb begin

@@ -21,8 +21,13 @@ module kwb_part_bank_queues (
   input  logic [15:0]  state_mask,
   input  logic [15:0]  retire,
 
+  // READ ENTERING R0
+  input  logic         read_valid,
+  input  logic [3:0]   read_bank,
+  input  logic [63:0]  read_match,       // slots whose line is to the read's address
+  input  logic         read_p0_match,    // the line in P0 is to the read's address
+
   // PICK
-  input  logic [15:0]  blocked_banks,
   input  logic         drain_enable,
   input  logic         dr_credit,
   output logic         pick_valid,
@@ -54,6 +59,7 @@ module kwb_part_bank_queues (
   logic [15:0] second_full;
   logic [15:0] second_mask [16];
   logic [15:0] bank_ready;                // head can drain or fetch
+  logic [15:0] read_hold;                 // head would drain to the address of the read in R0
   logic [15:0] fetch_ready;
   logic [15:0] fetch_wait;                // fetch sent, return not yet written
   logic [15:0] fetch_accepted;            // return on its way to the write port
@@ -93,7 +99,7 @@ module kwb_part_bank_queues (
   logic [5:0]  pick_second;
 
   always_comb begin
-    request = bank_ready & ~blocked_banks & {16{pick_allowed}};
+    request = bank_ready & ~read_hold & {16{pick_allowed}};
     request_high = request & priority_mask;
     for (int b = 0; b < 16; b++) begin
       first_high[b] = request_high[b] && ((request_high & ((16'(1) << b) - 16'(1))) == '0);
@@ -321,6 +327,33 @@ module kwb_part_bank_queues (
       bank_ready_next[b] = bank_ready_next[b] && occupied_next[b];
       fetch_ready_next[b] = fetch_ready_next[b] && occupied_next[b];
     end
+  end
+
+  // HOLD FOR THE READ IN R0
+  // A head drained while a read to its address is in R0 would reach drN in the read's verdict cycle.
+  // The hold is formed a cycle ahead for the head that the bank will have after this cycle's pop or
+  // insert, so the pick reads only a register. A fetch of that head may still go.
+  logic [15:0] read_hold_next;
+  logic [5:0]  read_head;
+  logic [5:0]  read_second;
+  logic        head_to_read;
+  logic        second_to_read;
+
+  always_comb begin
+    read_head = head[read_bank];
+    read_second = second[read_bank];
+    head_to_read = read_match[read_head];
+    second_to_read = read_match[read_second];
+    for (int b = 0; b < 16; b++)
+      read_hold_next[b] = read_valid && (read_bank == 4'(b)) && !fetch_ready_next[b] &&
+                          (head_takes_insert[b] ? read_p0_match : pop[b] ? second_to_read : head_to_read);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_hold <= '0;
+    else
+      read_hold <= read_hold_next;
   end
 
   // BANK REGISTERS

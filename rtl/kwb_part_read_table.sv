@@ -12,7 +12,6 @@ module kwb_part_read_table (
   output logic         r0_valid,
   output logic [23:2]  r0_addr,
   output logic [5:0]   r0_tag,
-  output logic [15:0]  blocked_banks,     // bank of the read in R0
 
   // READ RETURNS
   input  logic         return_valid,
@@ -125,11 +124,9 @@ module kwb_part_read_table (
     if (!rst_n) begin
       r0_valid <= 1'b0;
       r0_entry <= '0;
-      blocked_banks <= '0;
     end else begin
       r0_valid <= rq_valid;
       r0_entry <= allocate_any ? allocate : '0;
-      blocked_banks <= rq_valid ? 16'(1) << rq_addr[5:2] : '0;
     end
     r0_addr <= rq_addr;
     r0_tag <= rq_tag;

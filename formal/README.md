@@ -26,13 +26,13 @@ Induction at depth 1 does not close on the outputs alone (the result is UNKNOWN)
 
 | Invariant | Holds for |
 |---|---|
-| All registers agree, except the head, head mask and head full flag of bank 2 | both copies |
-| Those three agree while bank 2 holds a line | both copies |
+| All registers agree, except the head, head mask, head full flag and read hold of bank 2 | both copies |
+| Those four agree while bank 2 holds a line | both copies |
 | A ready bank is not empty | each bank |
 | A bank waiting for a fill is not empty, not ready and its head is not full | each bank |
 | A bank ready to fetch has a head that is not full | each bank |
 
-With these, the mutant writes the head registers of bank 2 only in a cycle after which the bank is empty. The head is read for a pick only while the bank is ready, and for a return only while it waits for a fill, and a ready bank and a waiting bank are never empty.
+With these, the mutant writes the head registers and the read hold of bank 2 differently only in a cycle after which the bank is empty. The head and the read hold are read for a pick only while the bank is ready, and the head for a return only while it waits for a fill, and a ready bank and a waiting bank are never empty.
 
 ## Running it
 
@@ -42,12 +42,12 @@ It runs both proofs with `sby` (`smtbmc --nomem z3`, k-induction at depth 1), th
 
 | Case | Edit | Result |
 |---|---|---|
-| `bank_queues_mutant17` | mutant 17 | PASS, both proofs in 118 s |
-| `bank_queues_empty_stuck` | `empty[b]` held at 1 for bank 2 in the same term | trace of 4 cycles, `pick_valid`, `pick_fetch` and `pick_bank` differ in the last |
+| `bank_queues_mutant17` | mutant 17 | PASS, both proofs in 74 s |
+| `bank_queues_empty_stuck` | `empty[b]` held at 1 for bank 2 in the same term | trace of 4 cycles, `pick_fetch` and `pick_slot` differ in the last |
 | `ingress_uncounted_insert` | `lines_pending` no longer counts `p0_valid` | trace of 4 cycles, the chain of line counts no longer matches `lines_pending` |
 | `ingress_room_off_by_one` | `room` lets in a 65th line | UNKNOWN and no trace within eight cycles, so it fails as undecided |
 
-The whole command took 4 minutes 3 seconds on a shared machine with at most two solvers at a time.
+The whole command took 2 minutes 31 seconds on a shared machine with at most two solvers at a time.
 
 ## Limits
 
