@@ -225,7 +225,7 @@ All handshakes are valid-only with credits. A sender asserts ``valid`` for one c
 Clocks
 ------
 
-The register clock is ``clk`` divided by two inside the block. Its rising edges coincide with every other rising edge of ``clk``, and ``reg_phase`` marks them: it is high in exactly the ``clk`` cycles that end with a register clock edge. AXI4-Lite inputs are sampled and AXI4-Lite outputs change only at those edges, so a master on ``clk`` changes its inputs right after an edge that ended a ``reg_phase`` cycle and holds them for two cycles. The register clock does not run while ``rst_n`` is low. With ``test_mode`` = 1 it equals ``clk`` and ``reg_phase`` is always high.
+The register clock is ``clk`` divided by two inside the block. Its rising edges coincide with every other rising edge of ``clk``, and ``reg_phase`` marks them: it is high in exactly the ``clk`` cycles that end with a register clock edge. AXI4-Lite inputs are sampled and AXI4-Lite outputs change only at those edges, so a master on ``clk`` changes its inputs right after an edge that ended a ``reg_phase`` cycle and holds them for two cycles. When ``rst_n`` is first sampled low, the register clock rises once more at the next edge that ends a ``reg_phase`` cycle (one or two cycles later), the AXI4-Lite outputs fall to 0 at that edge, and the register clock then stays low until the reset ends. With ``test_mode`` = 1 it equals ``clk`` and ``reg_phase`` is always high.
 
 Normal operation
 ----------------
@@ -237,7 +237,7 @@ Write lines
 - A line goes to partition ``addr[1:0]``. It is full when all 32 byte enables are set and partial otherwise.
 - The line leaves its landing FIFO when it is written into its partition's steering queue. In that cycle ``cpK_valid`` is high with the line's tag and ``ingK_credit`` is high, which returns the credit. Every accepted line completes exactly once, and the lines of one lane complete in the order in which they were accepted. Each lane carries at most one completion per cycle.
 - A full line drains on ``drN`` with ``fetch`` = 0, its address, its slot, its data and ``crc``. Each drain takes one drain credit.
-- A partial line first fetches. When every older line in its bank has drained, the partition sends ``fetch`` = 1 with the line's address and slot, taking one drain credit. The controller returns the old line on ``rrN`` with ``fetch`` = 1, ``id`` = slot and the old data. Bytes whose enable was 0 are taken from the return, the others from the line, and the line then drains with the merged data. A fetch is outstanding from the cycle after it appears on ``drN`` until its return.
+- A partial line first fetches. When every older line in its bank has drained, the partition sends ``fetch`` = 1 with the line's address and slot, taking one drain credit. The controller returns the old line on ``rrN`` with ``fetch`` = 1, ``id`` = slot and the old data. A fetch is outstanding from the cycle after it appears on ``drN`` until its return. Bytes whose enable was 0 are taken from the return, the others from the line, and the line then drains with the merged data.
 - Lines to one address drain in the order in which they were accepted, and so do all lines of one bank. Lines of different banks may drain in any order.
 - A partition drains one line per cycle when it holds ready lines and drain credits. It holds at most 63 drain credits, and a controller never grants more than that many beyond the drains and fetches that it has received.
 

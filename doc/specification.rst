@@ -53,7 +53,7 @@ Levels, clocks and modes
 
 - The divider is a toggle register that enables an integrated clock gate on every other cycle. ``clk_reg`` therefore rises with every other rising edge of ``clk`` and is high for half a ``clk`` period. The gate's test enable is ``test_mode``, so in scan the register block sees every ``clk`` pulse through the same cells as in function. The capture paths of scan test are timed in the ``shift`` mode, which holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that shift and capture paths are both checked at 10 ns for setup and hold.
 - Corners are SS (0.63 V, 100 C) for setup, hold, power and IR drop, FF for hold and TT for clock-pin slew. Uncertainty is 28 ps for setup and 8 ps for hold in both modes. OCV is 5% on cells and nets and 10% on the macros, which have a typical view only.
-- Resets are synchronous and active low. ``rst_n`` is retimed by two registers in the top, then fanned out through one reset register per partition. The register block's reset is the OR of ``axi_aresetn`` (sampled on ``clk_reg``) and a hold from ``rst_n`` that lasts until two ``clk_reg`` cycles after the divider restarts.
+- Resets are synchronous and active low. ``rst_n`` is retimed by two registers in the top, then fanned out through one reset register per partition. The register block's reset is the OR of ``axi_aresetn`` (sampled on ``clk_reg``) and a hold from ``rst_n`` that starts at the last ``clk_reg`` edge before the divider stops and lasts until two ``clk_reg`` cycles after it restarts.
 - Scan is full: every flop is a scan flop, with four chains in each partition and four in the top, on ``scan_in[19:0]`` and ``scan_out[19:0]``. No chain crosses a level. ``test_mode`` forces every clock gate open.
 
 Partition
@@ -200,7 +200,7 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
 Timing exceptions
 -----------------
 
-There is one exception beside the case analysis of the modes. The AXI4-Lite ready and valid outputs are gated by ``u_reset.register_edges_q[1]``, a ``clk_core`` register that holds the register block in reset after ``rst_n``. It rises only in a ``clk`` cycle that ends with a ``clk_reg`` edge, and it falls only while ``rst_n`` holds ``clk_reg`` low, so the outputs always have a whole ``clk_reg`` period after it changes. The ``func`` SDC gives these paths two ``clk_core`` cycles for setup (``set_multicycle_path -setup 2 -start``, hold at its default edge). An assertion in ``kwb_reset_control`` (``ready_rises_at_register_edge``) checks the premise in every bench run.
+There is one exception beside the case analysis of the modes. The AXI4-Lite ready and valid outputs are gated by ``u_reset.register_edges_q[1]``, a ``clk_core`` register that holds the register block in reset after ``rst_n``. It rises and falls only at ``clk_reg`` edges. It falls at the first ``clk_reg`` edge after ``rst_n`` is sampled low, which is the last one before the core reset stops the divider, so the outputs always have a whole ``clk_reg`` period after it changes. The ``func`` SDC gives these paths two ``clk_core`` cycles for setup (``set_multicycle_path -setup 2 -start``, hold at its default edge). Two assertions in ``kwb_reset_control`` (``ready_rises_at_register_edge`` and ``ready_falls_at_register_edge``) check the premise in every bench run.
 
 Port budgets
 ------------

@@ -114,6 +114,8 @@ module kwb_bank_queues_miter (
       u_original.fetch_ready == u_mutant.fetch_ready &&
       u_original.fetch_wait == u_mutant.fetch_wait &&
       u_original.fetch_accepted == u_mutant.fetch_accepted &&
+      u_original.recent_fetch_valid == u_mutant.recent_fetch_valid &&
+      u_original.recent_fetch_bank == u_mutant.recent_fetch_bank &&
       u_original.refresh_valid == u_mutant.refresh_valid &&
       u_original.refresh_bank == u_mutant.refresh_bank &&
       u_original.refresh_slot == u_mutant.refresh_slot &&

@@ -61,7 +61,7 @@ module kwb_part_bank_queues (
   logic [15:0] bank_ready;                // head can drain or fetch
   logic [15:0] read_hold;                 // head would drain to the address of the read in R0
   logic [15:0] fetch_ready;
-  logic [15:0] fetch_wait;                // fetch sent, return not yet written
+  logic [15:0] fetch_wait;                // fetch picked, return not yet written
   logic [15:0] fetch_accepted;            // return on its way to the write port
 
   // A pop leaves the new second's state in the table, and it is read there in the next cycle.
@@ -152,6 +152,30 @@ module kwb_part_bank_queues (
       end
   end
 
+  // FETCHES TOO RECENT FOR A RETURN
+  // A fetch is outstanding only for returns presented after the cycle in which it is on drN. It
+  // reaches drN three cycles after the pick (D1, D2, south port register), and a return reaches
+  // the compare two cycles after its port (south port register, return1), so the compare ignores
+  // a fetch in the five cycles after its pick.
+  logic [4:0]      recent_fetch_valid;
+  logic [4:0][3:0] recent_fetch_bank;
+  logic [15:0]     fetch_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      recent_fetch_valid <= '0;
+    else
+      recent_fetch_valid <= {recent_fetch_valid[3:0], pick_valid && pick_fetch};
+    recent_fetch_bank <= {recent_fetch_bank[3:0], pick_bank};
+  end
+
+  always_comb begin
+    fetch_recent = '0;
+    for (int k = 0; k < 5; k++)
+      if (recent_fetch_valid[k])
+        fetch_recent = fetch_recent | (16'(1) << recent_fetch_bank[k]);
+  end
+
   // FETCH RETURN, STAGE 1
   logic        return1_valid;
   logic [5:0]  return1_slot;
@@ -170,7 +194,8 @@ module kwb_part_bank_queues (
   always_comb begin
     return_bank = '0;
     for (int b = 0; b < 16; b++) begin
-      return_match[b] = return1_valid && fetch_wait[b] && !fetch_accepted[b] && (head[b] == return1_slot);
+      return_match[b] = return1_valid && fetch_wait[b] && !fetch_recent[b] && !fetch_accepted[b] &&
+                        (head[b] == return1_slot);
       if (return_match[b])
         return_bank = return_bank | 4'(b);
     end

@@ -93,11 +93,13 @@ module kwb_reset_control (
   assign reg_phase = reg_phase_q;
 
   // REGISTER BLOCK RELEASE
-  // The count is cleared from the first retiming flop, so register_ready falls a cycle ahead
-  // of the core reset. It rises only at a clk_reg edge.
+  // The count is cleared at the first clk_reg edge after rst_n is sampled low, which is the last
+  // one before the core reset stops the divider. That edge ends the next cycle, or the first cycle
+  // of the core reset when rst_n was sampled low at a clk_reg edge. The count also rises only at
+  // clk_reg edges, so register_ready changes only there.
   always_comb begin
     register_edges_next = register_edges_q;
-    if (!reset_pin_q)
+    if (!reset_core_q || (!reset_pin_q && phase_q))
       register_edges_next = '0;
     else if (phase_q && !register_edges_q[1])
       register_edges_next = register_edges_q + 2'd1;
@@ -119,10 +121,15 @@ module kwb_reset_control (
   end
 
   // The AXI ready and valid gates are timed as two-cycle paths from this flop, which holds
-  // only if it rises at a clk_reg edge.
+  // only if it rises and falls at clk_reg edges.
   always_ff @(posedge clk) begin
     if (checks_on && !register_edges_q[1] && register_edges_next[1])
       ready_rises_at_register_edge: assert (phase_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && register_edges_q[1] && !register_edges_next[1])
+      ready_falls_at_register_edge: assert (phase_q);
   end
 
 endmodule

@@ -115,10 +115,11 @@ if {[info exists ::env(KWB_IN_FLOW)]} {
 
 # EXCEPTIONS
 # The register block's release flop gates the AXI ready and valid outputs from
-# the core domain. It rises only in a clk cycle that ends with a clk_reg edge
-# (an assertion in kwb_reset_control checks this) and falls only while rst_n
-# holds clk_reg low, so the outputs always have a whole clk_reg period after it
-# changes.
+# the core domain. It rises and falls only in a clk cycle that ends with a
+# clk_reg edge (two assertions in kwb_reset_control check this). It falls at
+# the first clk_reg edge after rst_n is sampled low, the last one before the
+# core reset stops the divider, so the outputs always have a whole clk_reg
+# period after it changes.
 set release_flop [kwb_must {get_cells -hierarchical} {*u_reset*register_edges_q?1?*}]
 set_multicycle_path -setup 2 -start -from $release_flop -to $register_outputs
 set_multicycle_path -hold 1 -start -from $release_flop -to $register_outputs
