@@ -20,7 +20,7 @@ lint:
 model:
 	$(MAKE) -C model
 
-# PROOF OF PARTITION MUTANT 17, with its bad cases
+# PROOF OF THE SURVIVING PARTITION MUTANT, with its bad cases
 proof:
 	bash formal/run_proof.sh
 

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 name=
-mutant=formal/mutant17.sed
+mutant=formal/insert_stuck.sed
 ingress=
 only=
 out=build/formal
@@ -17,16 +17,16 @@ while [ $# -gt 0 ]; do
     --ingress) ingress=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "CHECK FAIL ${name:-bank_queues_mutant17}: unknown argument $1"; exit 1 ;;
+    *) echo "CHECK FAIL ${name:-bank_queues_insert_stuck}: unknown argument $1"; exit 1 ;;
   esac
 done
 
 # PROOF AND BAD CASES
-# Without a name, the proof of mutant 17 runs, then each bad case. The last one overfills the
+# Without a name, the proof of the surviving mutant runs, then each bad case. The last one overfills the
 # partition only after 64 lines, so it must fail as undecided rather than with a trace.
 if [ -z "$name" ]; then
   failed=()
-  bash "$0" --name bank_queues_mutant17 --out "$out" || failed+=(bank_queues_mutant17)
+  bash "$0" --name bank_queues_insert_stuck --out "$out" || failed+=(bank_queues_insert_stuck)
   bash scripts/checks/expect_fail.sh bank_queues_empty_stuck 'counterexample in mutant_bmc' -- \
     bash "$0" --name bank_queues_empty_stuck --only mutant --out "$out" \
     --mutant tests/cases/formal/bank_queues_empty_stuck.sed || failed+=(bank_queues_empty_stuck)
@@ -84,7 +84,7 @@ fi
 # PROOFS
 export KWB_ROOT=$root KWB_PROOF=$work
 run_tasks() {
-  sby -f -j 2 --prefix "$work/sby" formal/bank_queues_mutant17.sby "$@" >>"$work/sby.log" 2>&1
+  sby -f -j 2 --prefix "$work/sby" formal/bank_queues_insert_stuck.sby "$@" >>"$work/sby.log" 2>&1
 }
 
 task_status() {

@@ -188,12 +188,19 @@ package kwb_ref_pkg;
       return check_count.exists(name) ? check_count[name] : 0;
     endfunction
 
+    // A conditional operator with an associative array read in one arm gave
+    // zeros for a line never written, in the simulator that runs the bench,
+    // and added the entry, so the lookup is an if.
     function logic [255:0] dram_line(logic [23:0] addr);
-      return dram.exists(int'(addr)) ? dram[int'(addr)] : initial_line(addr);
+      if (dram.exists(int'(addr)))
+        return dram[int'(addr)];
+      return initial_line(addr);
     endfunction
 
     function logic [255:0] image_line(logic [23:0] addr);
-      return image.exists(int'(addr)) ? image[int'(addr)] : initial_line(addr);
+      if (image.exists(int'(addr)))
+        return image[int'(addr)];
+      return initial_line(addr);
     endfunction
 
     // ACCEPTANCE
@@ -543,8 +550,10 @@ package kwb_ref_pkg;
       foreach (state.unverdicted[i])
         if (state.unverdicted[i].accept_cycle == cycle - 1)
           state.unverdicted[i].fetch_after = 1'b1;
+      // A fetch is outstanding only from the cycle after it appears on drN
       foreach (state.lines[i])
-        if (state.lines[i].fetched && !state.lines[i].fetch_returned && state.lines[i].slot == int'(slot)) begin
+        if (state.lines[i].fetched && !state.lines[i].fetch_returned && state.lines[i].slot == int'(slot) &&
+            state.lines[i].fetch_cycle < cycle) begin
           state.lines[i].fetch_returned = 1'b1;
           state.lines[i].fetch_return_cycle = cycle;
           state.lines[i].fetch_data = data;

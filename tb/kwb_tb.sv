@@ -12,6 +12,7 @@ module kwb_tb;
   localparam int DRAIN_WINDOW  = 16;  // cycles a ready line and a credit may wait
   localparam int PICK_LEAD     = 4;   // drain credit to line, so that the pick meets the line's insert
   localparam int PICK_TO_DRAIN = 5;   // the line's completion to that pick's drain
+  localparam int DRAIN_LIMIT   = 10;  // a ready line's credit to its drain or fetch
 
   // CLOCK
   real         period_ns;
@@ -201,6 +202,7 @@ module kwb_tb;
   int             core_reset_left;
   bit             core_in_reset;
   longint         core_low_edge;
+  logic           core_low_phase;       // reg_phase in the cycle that rst_n is first sampled low
   longint         e0 = 1000000000;
   bit             powered = 1'b0;       // the power-up reset has acted
   bit             reset_garbage = 1'b0;
@@ -333,14 +335,41 @@ module kwb_tb;
     return core_in_reset || (now >= core_low_edge && now <= e0 + 16);
   endfunction
 
+  function automatic string axi_changes(logic [36:0] payload);
+    string names [8] = '{"axi_rvalid", "axi_arready", "axi_bvalid", "axi_wready", "axi_awready",
+                         "axi_rdata", "axi_rresp", "axi_bresp"};
+    bit changed [8];
+    string list = "";
+    for (int i = 0; i < 5; i++)
+      changed[i] = axi_handshake_out[i] != axi_handshake_out_q[i];
+    changed[5] = payload[32:1] != axi_payload_q[32:1];
+    changed[6] = payload[34:33] != axi_payload_q[34:33];
+    changed[7] = payload[36:35] != axi_payload_q[36:35];
+    foreach (changed[i])
+      if (changed[i])
+        list = {list, list == "" ? "" : " ", names[i]};
+    return list;
+  endfunction
+
   function automatic void observe_axi();
     logic [36:0] payload;
+    string changes;
     payload = {axi_bresp, axi_rresp, axi_rdata, 1'b0};
+    changes = axi_changes(payload);
 
-    // Outputs change only at register clock edges (DR-14)
-    if (!axi_in_core_window() && now > 2)
-      model.check("axi_phase", reg_phase_last || (axi_handshake_out == axi_handshake_out_q && payload == axi_payload_q),
-                  "AXI output changed after a clk edge that reg_phase does not mark");
+    // Outputs change only at register clock edges (DR-14), also while rst_n
+    // takes effect and while the block leaves reset. In the power-up reset
+    // nothing is judged before the outputs must be low, because a run from
+    // a random start may change them at any edge until then.
+    if (now > 2 && (powered || now > core_low_edge + 7)) begin
+      if (axi_in_core_window())
+        model.check("reset_axi_phase", reg_phase_last || changes == "",
+                    $sformatf("%0s changed at edge %0d, which reg_phase does not mark (rst_n first sampled low at edge %0d, reg_phase %0d there)",
+                              changes, now - 1, core_low_edge, core_low_phase));
+      else
+        model.check("axi_phase", reg_phase_last || changes == "",
+                    $sformatf("%0s changed at edge %0d, which reg_phase does not mark", changes, now - 1));
+    end
 
     axi_last_phase = reg_phase_last;
     axi_last_bresp = axi_payload_q[36:35];
@@ -492,6 +521,7 @@ module kwb_tb;
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
         core_low_edge = now;
+        core_low_phase = reg_phase;
         enter_core_reset();
       end
       rst_n = 1'b0;
@@ -2661,6 +2691,7 @@ module kwb_tb;
     require_traffic();
     require("register_value");
     require("scenario");
+    require("fetch_return_early");
     wait_credits();
 
     // Both read ports present one tag to one partition in one cycle, in every partition
@@ -2917,6 +2948,80 @@ module kwb_tb;
     axi_write(REG_ERROR, 32'h7);
     expect_register(REG_ERROR);
     model.check("scenario", model.stale_fetches == 65 && model.stale_reads == 4, "stale returns not all counted");
+    early_fetch_returns();
+  endtask
+
+  // Fetch returns presented before their fetch is outstanding (DR-8). A
+  // partial line waits for its drain credit, and a hit verdict gives its
+  // slot ahead of the fetch. The first round in each partition measures the
+  // cycles from the credit to the fetch on drN, and the later rounds present
+  // a return of 0xA5 bytes to the slot 0 to 7 cycles before that fetch. The
+  // early return must be dropped and counted, and the line must merge the
+  // controller's own return, which comes in the cycle after the fetch.
+  task automatic early_fetch_returns();
+    int lead [4] = '{0, 0, 0, 0};
+    fetch_delay_min = 1;
+    fetch_delay_max = 1;
+    for (int round = 0; round < 12; round++) begin
+      int part = round % 4;
+      int early = round < 4 ? -1 : round - 4;
+      logic [23:0] target;
+      logic [255:0] old;
+      logic [255:0] merged;
+      kwb_line_item line;
+      kwb_read_item read;
+      longint credit;
+      string what = early < 0 ? "no early return" : $sformatf("return %0d cycles before the fetch", early);
+      wait_idle(300, "early fetch return");
+      target = random_addr(part);
+      old = model.dram_line(target);
+      set_credits(part, CREDIT_HOLD);
+      model.check("scenario", credit_outstanding[part] == 0,
+                  $sformatf("early fetch return: partition %0d holds %0d drain credits", part, credit_outstanding[part]));
+      line = push_line(part % 2, target, 32'h0000_FFFF, now + 2, 1);
+      read = push_read(part % 2, target, now + 3, 1);
+      wait_verdict(read, 60, "early fetch return");
+      model.check("scenario", was_hit(read), $sformatf("early fetch return: read to the partial line in partition %0d missed", part));
+      if (!was_hit(read)) begin
+        set_credits(part, CREDIT_DEMAND);
+        continue;
+      end
+
+      credit = now + 10;
+      credit_at[part].push_back(credit);
+      credit_at[part].push_back(credit + 1);
+      if (early >= 0)
+        push_return(part, 1'b1, read.read.slot, credit + lead[part] - early, {32{8'hA5}});
+      wait_drained(line, 100, "early fetch return");
+      if (!was_drained(line)) begin
+        set_credits(part, CREDIT_DEMAND);
+        continue;
+      end
+      if (early < 0)
+        lead[part] = int'(line.line.fetch_cycle - credit);
+      else
+        model.check("scenario_timing", line.line.fetch_cycle == credit + lead[part],
+                    $sformatf("early fetch return: fetch on dr%0d in cycle %0d, %0d cycles after its credit, not %0d",
+                              part, line.line.fetch_cycle, line.line.fetch_cycle - credit, lead[part]));
+      model.check("scenario", line.line.fetch_returned && line.line.fetch_return_cycle == line.line.fetch_cycle + 1,
+                  $sformatf("early fetch return: the controller's return on rr%0d not in the cycle after the fetch", part));
+
+      // Upper bytes from DRAM, never from the early return
+      merged = model.dram_line(target);
+      model.check("fetch_return_early", merged == byte_merge(old, line.data, line.be),
+                  $sformatf("dr%0d, %0s: partial line to %06h drained upper bytes %h, DRAM line has %h",
+                            part, what, target, merged[255:128], old[255:128]));
+      set_credits(part, CREDIT_DEMAND);
+      wait_idle(200, "early fetch return");
+      wait_quiet(20, 200, "early fetch return");
+      expect_register(REG_ERROR, 0, "fetch_return_early");
+      expect_register(REG_STALE, 0, "fetch_return_early");
+      axi_write(REG_ERROR, 32'h4);
+    end
+    $display("SUMMARY drain credit to fetch on drN: %0d, %0d, %0d, %0d cycles in partitions 0 to 3",
+             lead[0], lead[1], lead[2], lead[3]);
+    fetch_delay_min = 1;
+    fetch_delay_max = 4;
   endtask
 
   // Background traffic for the reset runs
@@ -3080,6 +3185,32 @@ module kwb_tb;
       wait_quiet(20, 200, "after rst_n");
       expect_all_registers();
       model.check("scenario", model.stale_fetches == 1 && model.stale_reads == 1, "stale returns after rst_n not counted");
+    end
+
+    // An AXI read of ID answered and held at rvalid while rst_n falls, first
+    // sampled low at a register clock edge and then at the edge after it.
+    // The AXI4-Lite outputs must fall at a register clock edge in both.
+    for (int phase = 0; phase < 2; phase++) begin
+      kwb_axi_op held = new();
+      longint start = now;
+      held.write = 1'b0;
+      held.addr = REG_ID;
+      axi_hold_rready = 1'b1;
+      axi_queue.push_back(held);
+      while (!axi_rvalid && now < start + 100)
+        cycles(1);
+      cycles(4);
+      model.check("scenario", axi_rvalid && !held.done, "read of ID not held at rvalid before rst_n");
+      align_reg();
+      if (phase == 0)
+        cycles(1);
+      core_reset(8);
+      axi_hold_rready = 1'b0;
+      model.check("scenario", held.lost && core_low_phase == (phase == 0),
+                  $sformatf("read of ID held at rvalid: lost %0d, rst_n first sampled low at edge %0d with reg_phase %0d, planned %0d",
+                            held.lost, core_low_edge, core_low_phase, phase == 0));
+      wait_credits();
+      expect_register(REG_ID);
     end
 
     // rst_n while every bank of every partition holds lines, then lines to
@@ -3359,6 +3490,118 @@ module kwb_tb;
     set_all_credits(CREDIT_DEMAND);
   endtask
 
+  // Reads in every cycle to other addresses of one bank, each returned in
+  // the cycle after its verdict
+  bit stream_on;
+  int stream_longest;
+  int stream_late;
+  int stream_waits;
+
+  task automatic read_stream(int part, int bank, int port, logic [23:0] avoid);
+    while (stream_on) begin
+      logic [23:0] addr;
+      do
+        addr = random_addr(part, bank);
+      while (addr == avoid);
+      void'(push_read(port, addr, now + 2, 1));
+      cycles(1);
+    end
+  endtask
+
+  task automatic start_stream(int part, int bank, int port, logic [23:0] avoid);
+    stream_on = 1'b1;
+    fork
+      read_stream(part, bank, port, avoid);
+    join_none
+    cycles(30);
+  endtask
+
+  // Fails as soon as the bound has passed without the fetch or drain
+  task automatic await_beside(kwb_line_item line, longint credit, bit fetch, string what);
+    while (!(fetch ? was_fetched(line) : was_drained(line)) && now < credit + DRAIN_LIMIT)
+      cycles(1);
+    model.check("drain_beside_reads", fetch ? was_fetched(line) : was_drained(line),
+                $sformatf("%0s: no %0s within %0d cycles of its credit in cycle %0d", what, fetch ? "fetch" : "drain",
+                          DRAIN_LIMIT, credit));
+  endtask
+
+  function automatic void stream_record(longint credit, longint seen);
+    int waited = int'(seen - credit);
+    stream_waits++;
+    if (waited > stream_longest)
+      stream_longest = waited;
+    if (waited > DRAIN_LIMIT)
+      stream_late++;
+  endfunction
+
+  // A line held in a bank while the stream runs through that bank. Its drain
+  // credit comes 40 cycles into the stream, and it must drain within
+  // DRAIN_LIMIT cycles. A partial line first gets a credit for its fetch,
+  // held to the same bound, and the drain credit after its fetch return.
+  // The stream stops 40 cycles after a credit at the latest, and starts
+  // again for the drain of a partial line that fetched late. With probe set,
+  // a read to the line's own address is presented offset cycles after the
+  // drain credit, so that some offset puts its verdict in the cycle of the
+  // drain.
+  task automatic line_beside_stream(int part, int port, bit partial, bit probe, int offset);
+    int bank;
+    logic [23:0] target;
+    kwb_line_item line;
+    longint credit;
+    longint start;
+    string what;
+    wait_idle(300, "line beside reads");
+    bank = rng.range(0, 15);
+    target = random_addr(part, bank);
+    what = $sformatf("%0s line to %06h in bank %0d of partition %0d", partial ? "partial" : "full", target, bank, part);
+    set_credits(part, CREDIT_HOLD);
+
+    // Spare drain credits go on lines to other banks first
+    if (credit_outstanding[part] > 0) begin
+      for (longint i = 0; i < credit_outstanding[part]; i++)
+        void'(push_line(int'(i % 2), random_addr(part, (bank + 1 + int'(i % 15)) % 16)));
+      wait_idle(300, "line beside reads");
+    end
+    model.check("scenario", credit_outstanding[part] == 0,
+                $sformatf("line beside reads: partition %0d holds %0d drain credits", part, credit_outstanding[part]));
+    line = push_line(port, target, partial ? 32'hFF00_00FF : 32'hFFFF_FFFF);
+    start = now;
+    while (!was_completed(line) && now < start + 100)
+      cycles(1);
+    cycles(4);
+
+    start_stream(part, bank, port, target);
+    if (partial) begin
+      credit = now + 10;
+      credit_at[part].push_back(credit);
+      await_beside(line, credit, 1'b1, what);
+      while (!was_fetch_returned(line) && now < credit + 4 * DRAIN_LIMIT)
+        cycles(1);
+      if (!was_fetch_returned(line)) begin
+        stream_on = 1'b0;
+        while (!was_fetch_returned(line) && now < credit + 600)
+          cycles(1);
+        cycles(2);
+        start_stream(part, bank, port, target);
+      end
+      if (was_fetched(line))
+        stream_record(credit, line.line.fetch_cycle);
+    end
+    credit = now + 10;
+    credit_at[part].push_back(credit);
+    if (probe)
+      void'(push_read(1 - port, target, credit + offset, 1));
+    await_beside(line, credit, 1'b0, what);
+    while (!was_drained(line) && now < credit + 4 * DRAIN_LIMIT)
+      cycles(1);
+    cycles(4);
+    stream_on = 1'b0;
+    wait_drained(line, 600, "line beside reads");
+    if (was_drained(line))
+      stream_record(credit, line.line.drain_cycle);
+    set_credits(part, CREDIT_DEMAND);
+  endtask
+
   // Sustained reads from an adapter that registers its credit input and its
   // command output. A credit spent in cycle t comes back to its logic in t + 5
   // at the earliest, so each port needs five credits to send in every cycle.
@@ -3380,6 +3623,9 @@ module kwb_tb;
     require("register_value");
     require("scenario");
     require("throughput");
+    require("drain_beside_reads");
+    require("verdict_cycle_drain");
+    require("drain_progress");
     set_all_credits(CREDIT_KEEPUP);
     read_delay_min = 1;
     read_delay_max = 1;
@@ -3413,6 +3659,22 @@ module kwb_tb;
 
     model.check("throughput", rate >= 1.95, $sformatf("both read ports took %0.3f read commands per cycle", rate));
     $display("FIGURE read_commands_per_cycle %0.3f", rate);
+
+    // Lines beside reads to other addresses of their bank, full and partial
+    // in every partition, then with a read to the line's own address 8
+    // cycles before to 2 cycles after its drain credit
+    port_registered = 1'b0;
+    stream_longest = 0;
+    stream_late = 0;
+    stream_waits = 0;
+    for (int part = 0; part < 4; part++)
+      for (int partial = 0; partial < 2; partial++)
+        line_beside_stream(part, (part + partial) % 2, partial, 1'b0, 0);
+    for (int offset = -8; offset <= 2; offset++)
+      for (int partial = 0; partial < 2; partial++)
+        line_beside_stream((offset + 8) % 4, (offset + 8 + partial) % 2, partial, 1'b1, offset);
+    $display("SUMMARY lines beside reads to their bank: %0d of %0d drains and fetches later than %0d cycles after the credit, longest %0d",
+             stream_late, stream_waits, DRAIN_LIMIT, stream_longest);
   endtask
 
   // MAIN
@@ -3480,6 +3742,7 @@ module kwb_tb;
     // Power-up with both resets together
     core_in_reset = 1'b1;
     core_low_edge = 1;
+    core_low_phase = 1'b0;
     core_reset_left = 10;
     axi_reset_left = 10;
 
@@ -3487,6 +3750,7 @@ module kwb_tb;
     require("initial_credits");
     require("reg_phase");
     require("axi_phase");
+    require("reset_axi_phase");
     require("credits_returned");
     require("every_line_completes");
     require("every_line_drains");

@@ -20,10 +20,10 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | One partition in and out | at least 0.95 lines per cycle | 1.00 | bench `test=workload` |
 | Read commands, both ports with a registering adapter | at least 1.95 per cycle | 2.00 (1.534 with four-entry read queues) | bench `test=reads`, sign-off bench check of partition runs 11 to 13 |
 | Hazard verdict latency without contention | at most 8 cycles | 6 in the workload, 7 at most (a read in the cycle of the return that frees the last read table entry) | bench, every read without contention checked |
-| Bench runs on RTL | all pass | 11 of 11 | `signoff run --only bench`, both levels |
-| Coverage (lines, branches) | 90% each | 100%, 99.6% | `signoff run signoff/kwb_top.toml --only coverage` |
-| Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only design,bench,mutants` with the testbench of this session |
-| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30 (survivor 17 proved unobservable at the bank queues' outputs by `make proof`), 20 of 20 (survivor 99 of the control draw killed by a stimulus added to `test=partial` in this build) | sign-off, partition run 13's ECO; `signoff run --only mutants` after the testbench change; `make proof` |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench`, both levels, with the testbench of the issue 24 repairs |
+| Coverage (lines, branches) | 90% each | 100%, 99.6% | `signoff run signoff/kwb_top.toml --only coverage`, same testbench |
+| Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only design,bench,coverage,mutants`, same testbench |
+| Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30 (survivor 18 proved unobservable at the bank queues' outputs by `make proof`), 20 of 20 | `signoff run signoff/kwb_part.toml --only design,bench,coverage,mutants`, same testbench; `make proof` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
 | Partition setup at SS, hold at FF, both modes | 0 ps or better | +5.5 ps setup, +8.0 ps hold (partition run 14 after one ECO iteration; -5.1 and -1.8 ps before it) | sign-off, partition run 14 |
 | Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 169.0 to 240.9 ps, skew 71.9 ps (routed, SS; three macro clock pins 0.2 to 0.9 ps over) | `scripts/checks/clock_report.sh`, partition run 9 |
@@ -46,7 +46,7 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 
 ## Known weaknesses
 
-- Mutant 17 of the partition's draw (`insert_here[2]` stuck at 1 where the head slot of bank 2 takes an insert) survives every bench run. `make proof` proves by k-induction (SymbiYosys, smtbmc with z3) that no output of the bank queues can show it, given that no bank is offered a 65th line, which a second proof shows for the ingress. That second proof assumes that the steering queue presents a line only in the cycle after the partition's ready, which was read in the RTL and not proved. The sign-off's own proof stays undecided (`formal/README.md`).
+- Mutant 18 of the partition's draw (`insert_here[2]` stuck at 1 where the head slot of bank 2 takes an insert) survives every bench run. `make proof` proves by k-induction (SymbiYosys, smtbmc with z3) that no output of the bank queues can show it, given that no bank is offered a 65th line, which a second proof shows for the ingress. That second proof assumes that the steering queue presents a line only in the cycle after the partition's ready, which was read in the RTL and not proved. The sign-off's own proof stays undecided (`formal/README.md`).
 - A clock gate that loses its test enable is caught only on the partitions' address gates (the `registers` run fills every slot, raises `test_mode` and expects every held line to miss). The other gates are not checked, and scan shift is left to the project's own scan check on the netlists.
 - The partition's setup margin is a few ps either way: +2.1 ps in partition run 9, -5.1 ps at one endpoint in partition run 13 before its ECO, +5.2 ps after it. The thread count is fixed, and the ECO stage repairs such endpoints on the routed database.
 - The ECO stage routes anew the input nets of every flop within 5 um of a changed cell, because detailed routing stopped on such pins without access point (DRT-1231). On the top that was up to 16,717 nets, and their new routes leave the crowded strip above the partitions and come back: after the fourth ECO of top run 25, 39 pins exceeded the slew limit. The stage judges changed nets by a placement estimate, puts a repeater at the centre of every routed wire with a pin over 288 ps, and runs again on its own result while its timing reading misses. That reading is the project's, not sign-off's: it matched sign-off's setup to 0.1 ps on both levels and hold on the partition, but read hold at FF in shift mode 2 ps better than sign-off on the top of try 9.
@@ -62,6 +62,8 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Top run 27's first ECO iteration, run again with 627744a, routed clean in one round but read setup -1250.6 ps at SS (238 endpoints), 350 slew pins and 9 capacitance pins, behind routed-slew repeaters whose nets came out at 87.9 and 135.9 fF (`runs/closure.rst`, One make signoff of the closure stage); the cause is not traced.
 - Top run 27's first ECO iteration changed 1,420 cells and routes the input nets of 9,030 flops anew (16,811 nets), about six times the sixth iteration of top run 26. Its incremental global routing, left without `-allow_congestion`, was still in its maze passes after 150 minutes over one overflowing gcell on M7; with the flag (627744a) the same step took 6 minutes.
 - Detailed routing of the fifth and sixth iterations stopped both times on the scan enable pin of `u_steering.g_partition[2].u_queue.in_line[80]` (no access point), and the second round routed clean each time. The partition's ECO stage runs again in every `make signoff`, since it has no record of its inputs.
+- The partition ignores a fetch return for five cycles after the fetch's pick, which counts one south port register on `drN` and one on `rrN` in the top. A change of those registers must change the count with them.
+- The testbench bounds a drain beside a stream of reads to other addresses of its bank at 10 cycles after the credit (`test=reads`), a bound of its own, since the interface gives no credit-to-drain latency; 6 cycles were the most seen. The register clock is seen by the testbench only through `reg_phase`, and the AXI4-Lite phase check is not run on netlists from a random start.
 - `signoff/pending` is empty.
 
 ## Using it
@@ -70,7 +72,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, the proof of partition mutant 17 with its bad cases, and the project's own checks with their bad inputs. It took 13 minutes 19 seconds on 15 cores on a clean clone of commit 2bda445 with an empty HOME.
+It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, the proof of the surviving partition mutant with its bad cases, and the project's own checks with their bad inputs. It took 13 minutes 19 seconds on 15 cores on a clean clone of commit 2bda445 with an empty HOME.
 
 Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), `make proof`, the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make insertion-delay RUN=...` (the insertion-delay report of a routed top and partition), `make picture ODB=... PNG=...`, `make picture-top ODB=... PNG=...` (cells, partitions and macros without the power mesh) and `make picture-clock ODB=... PNG=...` (the clock nets and buffers).
 

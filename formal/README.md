@@ -1,10 +1,10 @@
-# Proof of partition mutant 17
+# Proof of the surviving partition mutant
 
-Mutant 17 of the partition's mutant draw holds `insert_here[2]` at 1 in the term `head_takes_insert[b] = insert_here[b] && (empty[b] || (single[b] && pop[b]))` of the bank queues. It survives every bench run. The proof here shows that no output of `kwb_part_bank_queues` can show it, so no port of the partition can either.
+Mutant 18 of the partition's mutant draw holds `insert_here[2]` at 1 in the term `head_takes_insert[b] = insert_here[b] && (empty[b] || (single[b] && pop[b]))` of the bank queues. It survives every bench run. The proof here shows that no output of `kwb_part_bank_queues` can show it, so no port of the partition can either.
 
 ## Miter
 
-`kwb_bank_queues_miter` holds the committed bank queues and a mutated copy, and drives both with the same free inputs. The runner makes the copy at proof time from `rtl/kwb_part_bank_queues.sv` with the edit in `mutant17.sed`, which must change exactly one line. The copy renames the module and replaces `insert_here[b]` by `(b == 2 || insert_here[b])` in that term, so only bank 2 is mutated.
+`kwb_bank_queues_miter` holds the committed bank queues and a mutated copy, and drives both with the same free inputs. The runner makes the copy at proof time from `rtl/kwb_part_bank_queues.sv` with the edit in `insert_stuck.sed`, which must change exactly one line. The copy renames the module and replaces `insert_here[b]` by `(b == 2 || insert_here[b])` in that term, so only bank 2 is mutated.
 
 Both copies power up in the same state, whatever it is, and take reset in the first cycle. From the second cycle on the harness asserts that all 14 outputs are equal in every cycle. These outputs are the only paths from the bank queues to the rest of the partition, which is the same in both cases, so equal outputs give equal partition ports.
 
@@ -42,7 +42,7 @@ It runs both proofs with `sby` (`smtbmc --nomem z3`, k-induction at depth 1), th
 
 | Case | Edit | Result |
 |---|---|---|
-| `bank_queues_mutant17` | mutant 17 | PASS, both proofs in 74 s |
+| `bank_queues_insert_stuck` | mutant 18 | PASS, both proofs in 74 s |
 | `bank_queues_empty_stuck` | `empty[b]` held at 1 for bank 2 in the same term | trace of 4 cycles, `pick_fetch` and `pick_slot` differ in the last |
 | `ingress_uncounted_insert` | `lines_pending` no longer counts `p0_valid` | trace of 4 cycles, the chain of line counts no longer matches `lines_pending` |
 | `ingress_room_off_by_one` | `room` lets in a 65th line | UNKNOWN and no trace within eight cycles, so it fails as undecided |
