@@ -1,7 +1,7 @@
 // AXI4-Lite register block on the divided register clock.
 module kwb_regblock (
   input  logic            clk_reg,
-  input  logic            core_ready,        // core domain, low from a core reset until two clk_reg edges after it
+  input  logic            core_ready,        // core domain, changes only at clk_reg edges
   input  logic            axi_aresetn,
 
   // AXI4-LITE
@@ -156,9 +156,10 @@ module kwb_regblock (
   end
 
   // OUTPUTS
-  // The clock does not run in a core reset, so core_ready, which rises only at a clk_reg edge,
-  // forces the outputs low without a clk_reg edge. The response and read data are gated as well,
-  // because a netlist leaves their registers unknown until the first clk_reg edge after the reset.
+  // core_ready falls at the last clk_reg edge before a core reset stops the clock, and the
+  // registers keep their values until it runs again, so core_ready forces the outputs low. The
+  // response and read data are gated as well, because a netlist leaves their registers unknown
+  // until the first clk_reg edge after the reset.
   assign axi_awready = write_ready_q & active;
   assign axi_wready = write_ready_q & active;
   assign axi_bvalid = bvalid_q & active;
