@@ -290,7 +290,7 @@ The minimum input delay is set to 0 ps rather than 27 ps, which leaves margin fo
 Floorplan
 ---------
 
-RTL is frozen at commit 8589959. Later RTL changes need a reason from a report, a review or a failing test. The outlines in the table are final. The partition's core holds 4,976 um2 of cells and 1,170 um2 of macros in 10,840 um2, which is 56.7% at the floorplan, 57.4% placed and 62.0% routed (partition run 7). The top's core holds 6,002 um2 of its own cells and 47,580 um2 of partitions and landing macros in 86,573 um2, which is 61.9% at the floorplan and 62.2% placed (top run 8). The top's size is set by routing across the north band, not by its cell area.
+RTL is frozen at commit 8589959. Later RTL changes need a reason from a report, a review or a failing test. The outlines in the table are final. The partition's core holds 4,976 um2 of cells and 1,170 um2 of macros in 10,840 um2, which is 56.7% at the floorplan, 57.4% placed and 62.0% routed (partition run 7). With the repairs of the early fetch return and the read hold, the partition's cells at the floorplan grew to 5,136 um2, 58.2%, over the target of 56% +/- 1 in the fixed outline. The top's core holds 6,002 um2 of its own cells and 47,580 um2 of partitions and landing macros in 86,573 um2, which is 61.9% at the floorplan and 62.2% placed (top run 8). The top's size is set by routing across the north band, not by its cell area.
 
 .. list-table::
    :header-rows: 1

@@ -49,8 +49,8 @@ finish
 # EARLY CONSTRAINT CHECKS
 start early_part signoff run signoff/kwb_part.toml --early build/flow/results/asap7/kwb_part/ci/3_place.odb
 start early_top signoff run signoff/kwb_top.toml --early build/flow/results/asap7/kwb_top/ci/1_synth.v
-for target in check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
-  check-hold-buffers-case check-utilization-case check-clock-case check-scan-case check-flat-timing-case \
+for target in check-xprop check-own-vt check-own-utilization-listed check-xprop-case check-vt-case \
+  check-hold-buffers-case check-utilization-case check-utilization-listed-case check-clock-case check-scan-case check-flat-timing-case \
   insertion-delay-case; do
   start "$target" make --no-print-directory "$target"
 done

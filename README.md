@@ -32,6 +32,7 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 389.4 to 478.7 ps, skew 89.3 ps at SS over all 37,716 core sinks of both levels; 73.8 ps within each partition (top run 26 after its sixth ECO iteration) | `make check-final` clock report, top run 26 |
 | Top clock: top sinks on global-route parasitics (derated) | (estimate; 478 ps derated maps to about 420 ps extracted) | 472.5, 476.9, 485.9, 502.0, 509.2 ps at 0, 1, 50, 99 and 100% (top run 22; 467.9 to 616.5 ps in top run 17 with the macros in one row, 471.1 to 542.4 ps in top run 15) | global routing step, top runs 22, 17 and 15 |
 | Hold buffers | under 10% of cell area | 4.31% partition, 9.92% top, 5.79% whole design (partition run 14, top run 26 after its sixth ECO iteration; 9.9955% top after the fourth) | `make check-final` hold buffer check |
+| Partition utilization at the floorplan | 56% +/- 1 | 58.2% (5,136 um2 of cells), a listed miss; 56.9% on the RTL before the repairs of issue 24 | `make check-own-utilization` on the placed partition of CI |
 | SLVT share of cells | at most 28% | 8.5% partition, 5.9% top, 7.8% whole design (routed) | `make check-final`, partition run 14 and top run 26 |
 | Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (partition run 14); 1.16% top (top run 26 after its sixth ECO iteration) | sign-off |
 | Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 15 |
@@ -64,6 +65,7 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Detailed routing of the fifth and sixth iterations stopped both times on the scan enable pin of `u_steering.g_partition[2].u_queue.in_line[80]` (no access point), and the second round routed clean each time. The partition's ECO stage runs again in every `make signoff`, since it has no record of its inputs.
 - The partition ignores a fetch return for five cycles after the fetch's pick, which counts one south port register on `drN` and one on `rrN` in the top. A change of those registers must change the count with them.
 - The testbench bounds a drain beside a stream of reads to other addresses of its bank at 10 cycles after the credit (`test=reads`), a bound of its own, since the interface gives no credit-to-drain latency; 6 cycles were the most seen. The register clock is seen by the testbench only through `reg_phase`, and the AXI4-Lite phase check is not run on netlists from a random start.
+- The partition's floorplan utilization misses its target: 58.2% against 56% +/- 1. The repairs of the early fetch return and the read hold added 139 um2 of cells (25 and 64 flops with their selection and decode, and the sizing of the new hold path at the floorplan), and the outline is fixed by the locked limits (die area at most 11,310 um2). The partition's logic held 56.9% before them, at the edge of the tolerance. CI holds the placed partition to the listed reading (`make check-own-utilization-listed`, which fails on any other figure, and its bad case), and `make check-final` fails on it. Room for the 139 um2 has not been found in the partition's logic.
 - `signoff/pending` is empty.
 
 ## Using it
