@@ -15,7 +15,7 @@ Size
    * - Item
      - Value
    * - Cells at synthesis
-     - 28,841 at the first synthesis (estimate 24,000), of them 2,010 buffers from ABC, and 29,409 in partition run 15
+     - 28,841 at the first synthesis (estimate 24,000), of them 2,010 buffers from ABC, and 30,558 in partition run 16
    * - Flops
      - 6,985, all swapped for SDFH scan flops
    * - Standard cell area

@@ -299,8 +299,8 @@ RTL is frozen at commit 8589959. Later RTL changes need a reason from a report, 
      - Partition
      - Top
    * - cells at synthesis
-     - 29,409 in partition run 15 (estimate 24,000)
-     - 37,576 of its own in top run 26 (estimate 13,000)
+     - 30,558 in partition run 16 (estimate 24,000)
+     - 37,576 of its own in top run 26, on the RTL before the repairs of the early fetch return and the read hold (estimate 13,000)
    * - standard cell area with scan flops
      - 4,894 um2
      - about 5,900 um2
@@ -328,7 +328,7 @@ Sizes
      - Estimate
      - Macros
    * - partition
-     - 29,409 each (partition run 15)
+     - 30,558 each (partition run 16)
      - 24,000
      - 5 each
    * - top
@@ -336,7 +336,7 @@ Sizes
      - 13,000
      - 10
    * - total
-     - about 155,200
+     - about 159,800
      - 109,000
      - 30
 

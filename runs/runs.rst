@@ -476,3 +476,13 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 11 after the extra iterations (M4 7, M6 2, M7 2)
      - 0 router violations routed
      - partition pins 237.2 to 242.6 ps routed at SS without derate (fork net detour at global routing); 1,420 cells changed in the first ECO iteration
+   * - part 16
+     - partition
+     - 2992f1e (repairs of the early fetch return, the read hold and the register block's release), clean clone (``make signoff``); signed off again from e4517df's tree with ``--record``
+     - synthesis to GDS, one ECO iteration (40 minutes on 14 threads, one routing round of 37 minutes, 4,166 nets), views, sign-off: SIGNOFF FAIL on the record alone (cell area, cells and wire length moved with the RTL); again with ``--record``: SIGNOFF PASS (28 passed)
+     - +0.3 ps before the ECO (flow extraction), +6.065 ps after it (sign-off, SS)
+     - 0
+     - -11.0 ps before the ECO (20 endpoints), +7.567 ps after it (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 5,671.6 um2; 30,558 cells at synthesis; floorplan utilization 58.2% (listed miss); power 48.1 mW, IR drop 0.61%

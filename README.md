@@ -25,7 +25,7 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only design,bench,coverage,mutants`, same testbench |
 | Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30 (survivor 18 proved unobservable at the bank queues' outputs by `make proof`), 20 of 20 | `signoff run signoff/kwb_part.toml --only design,bench,coverage,mutants`, same testbench; `make proof` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
-| Partition setup at SS, hold at FF, both modes | 0 ps or better | +5.5 ps setup, +8.0 ps hold (partition run 14 after one ECO iteration; -5.1 and -1.8 ps before it) | sign-off, partition run 14 |
+| Partition setup at SS, hold at FF, both modes | 0 ps or better | +6.1 ps setup, +7.6 ps hold (partition run 16 after one ECO iteration; +0.3 and -11.0 ps before it on the flow's extraction) | sign-off, partition run 16 |
 | Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 169.0 to 240.9 ps, skew 71.9 ps (routed, SS; three macro clock pins 0.2 to 0.9 ps over) | `scripts/checks/clock_report.sh`, partition run 9 |
 | Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 379.1 to 460.8 ps (the tree builder's last balancing round, SS) | flow log of top run 10 |
 | Partition pin arrival | 230 ps within 10 ps | 230.7, 225.7, 226.9 and 224.0 ps routed at SS (top run 26 after its sixth ECO iteration; 212.6 to 221.8 ps before the ECO) | `make check-final` clock report, top run 26 |
@@ -34,10 +34,10 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Hold buffers | under 10% of cell area | 4.31% partition, 9.92% top, 5.79% whole design (partition run 14, top run 26 after its sixth ECO iteration; 9.9955% top after the fourth) | `make check-final` hold buffer check |
 | Partition utilization at the floorplan | 56% +/- 1 | 58.2% (5,136 um2 of cells), a listed miss; 56.9% on the RTL before the repairs of issue 24 | `make check-own-utilization` on the placed partition of CI |
 | SLVT share of cells | at most 28% | 8.5% partition, 5.9% top, 7.8% whole design (routed) | `make check-final`, partition run 14 and top run 26 |
-| Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (partition run 14); 1.16% top (top run 26 after its sixth ECO iteration) | sign-off |
-| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 15 |
-| Partition power at SS | (estimate) | 47.7 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 15 |
-| Cells at synthesis | partition estimate 24,000, top 13,000 | 29,409 and 37,576 | sign-off size check, partition run 15 and top run 26 |
+| Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (partition run 16); 1.16% top (top run 26 after its sixth ECO iteration) | sign-off |
+| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 16 |
+| Partition power at SS | (estimate) | 48.1 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 16 |
+| Cells at synthesis | partition estimate 24,000, top 13,000 | 30,558 and 37,576 | sign-off size check, partition run 16 and top run 26 (RTL before the repairs of issue 24) |
 | Top global routing | no overflow | 0 after ten passes with the landing macros in two groups (top runs 20 and 22); 1,826 in top run 17 with one row and read queues of eight entries; 101 gcells in top run 15 | global routing step, top runs 17 to 22 |
 | Top setup at SS, hold at FF | 0 ps or better | +4.6 ps setup, +8.3 ps hold at FF (both modes), on partition views with derated checks (top run 26 after its sixth ECO iteration); -47.8 and -26.5 ps routed before the ECO; release 1.0: +3.6 and +4.3 ps on the earlier views | sign-off, top run 26 |
 | Top slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over either at any corner (top run 26 after its sixth ECO iteration; clock pins at most 48.3 ps at SS on the flow's extraction) | sign-off, top run 26 |
