@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Top kwb_top of top run 26 after its sixth ECO iteration: four partitions in a row, landing macros in two groups in the north band, cells drawn without the power grid](runs/kwb_top_run26_eco6.png)
 
-**Status: both levels pass sign-off on the layouts of a clean clone's `make signoff` carried on by hand: partition run 14 and top run 26 after its sixth ECO iteration (ECO stage of 727f945), on partition views with derated checks (c06ea11). Closure is not finished, because no single `make signoff` from a clean checkout has yet given SIGNOFF PASS on the top. The last one, on a clean clone of 5b42d61, passed the partition (partition run 15, SIGNOFF PASS kwb_part, 28 passed, setup +5.5 ps, hold +8.0 ps) and stopped in the first ECO iteration of its top (top run 27) on RSZ-3009, fixed in 3bc9ce7; top run 27's partition pins routed at 237.2 to 242.6 ps, outside 230 +/- 10 ps, which the ECO stage cannot yet correct (`runs/closure.rst`, One make signoff of the closure stage).** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of partition run 13 after its ECO stage and top run 25 after its ninth ECO, from the RTL of commit 1f8c91c. It passed sign-off (SIGNOFF PASS kwb_part, 29 passed; SIGNOFF PASS kwb_top, 29 passed; setup +3.6 ps at SS and hold +4.3 ps at FF), on partition views that were later found to misstate the partition.
+**Status: the RTL carries the repairs of the early fetch return, the read hold and the register block's release (2992f1e), with their tests (2af7e51). On that RTL the partition passes sign-off (partition run 16 from a clean clone's `make signoff`: SIGNOFF PASS kwb_part, 28 passed, setup +6.1 ps at SS, hold +7.6 ps at FF, recorded in `runs/signoff.csv`). The top of that `make signoff` (top run 28) is in its flow and ECO stage and has not been signed off, so no top on the current RTL is signed off; the top rows of the targets table and of `runs/signoff.csv` are those of top run 26 on the RTL before the repairs. The partition's floorplan utilization is 58.2% against 56% +/- 1, a listed miss (Known weaknesses). Closure is not finished: no single `make signoff` from a clean checkout has yet given SIGNOFF PASS on the top (`runs/closure.rst`, One make signoff of the closure stage; Layout of the interface repairs).** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of partition run 13 after its ECO stage and top run 25 after its ninth ECO, from the RTL of commit 1f8c91c. It passed sign-off (SIGNOFF PASS kwb_part, 29 passed; SIGNOFF PASS kwb_top, 29 passed; setup +3.6 ps at SS and hold +4.3 ps at FF), on partition views that were later found to misstate the partition.
 
 Flat timing, the one own check that failed on release 1.0, was traced to the partition's timing views (`runs/closure.rst`, Flat timing and the partition's views; Feeds, views without derates and the hold share). They took an ideal edge at every input, read the SDC before the extraction, gave the top their longest paths for early paths too, and, since `write_timing_model` takes no derate, carried undrated setup and hold values (partition 0's reset input: 407.9 ps against 446.7 ps derated). The views now take an 80 ps limit at every data input, read the extraction first, give setup as a derated table over the input edge and hold derated at an ideal edge, and the top scales their delay arcs by 0.83 for early paths.
 
