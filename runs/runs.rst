@@ -486,3 +486,13 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 0
      - 0 router violations, DRC and LVS pass
      - 5,671.6 um2; 30,558 cells at synthesis; floorplan utilization 58.2% (listed miss); power 48.1 mW, IR drop 0.61%
+   * - top 28
+     - top
+     - 2992f1e, clean clone (``make signoff``), views of part 16
+     - floorplan to GDS (about 150 minutes beside the partition's sign-off; detailed routing 76 minutes), then the ECO stage: the first iteration changed 1,772 cells and routes the input nets of 9,127 flops anew (20,484 nets without wires); its routing and reading were still running when this row was written
+     - -44.7 ps routed (flow extraction, SS)
+     - see the closure record
+     - -39.2 ps routed (flow extraction)
+     - 0
+     - 9 router violations left after detailed routing (M2 short, M3 and M4 spacing, M4 end-of-line)
+     - partition pins 224.3, 226.3, 236.2 and 237.2 ps routed at SS without derate, inside 221 to 239 ps; 57 routed-slew repeaters in the first ECO iteration
