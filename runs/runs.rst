@@ -489,7 +489,7 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
    * - top 28
      - top
      - 2992f1e, clean clone (``make signoff``), views of part 16
-     - floorplan to GDS (about 150 minutes beside the partition's sign-off; detailed routing 76 minutes), then the ECO stage: the first iteration changed 1,772 cells and routes the input nets of 9,127 flops anew (20,484 nets without wires); its routing and reading were still running when this row was written
+     - floorplan to GDS (about 150 minutes beside the partition's sign-off; detailed routing 76 minutes), then the ECO stage: the first iteration changed 1,772 cells and routes the input nets of 9,127 flops anew (20,484 nets without wires); routed in one round to 0 violations and read setup -330.2 ps (40 endpoints), hold -4.7 ps in shift mode, 186 slew pins; the second iteration was running when this row was written
      - -44.7 ps routed (flow extraction, SS)
      - see the closure record
      - -39.2 ps routed (flow extraction)
