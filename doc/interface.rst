@@ -395,4 +395,4 @@ Registers are 32 bits at 12-bit byte addresses on the AXI4-Lite port. Writes hon
 
 - ``tag_reuse`` is set when a read is accepted with a tag that is already pending, or when both read ports present one tag in one cycle. A tag is pending from the acceptance of its read until a read return with that tag arrives on any ``rrN``. A read presented in the cycle of the return that ends its tag's pending state does not reuse the tag.
 - An error whose cause is presented within 6 cycles before the write handshake of a clear of ``ERROR`` may be cleared by it or stay set. A later one always sets its bit.
-- Status and counters are exact once traffic has stopped for 16 cycles. While traffic runs, ``PART_STATUS`` and ``LANE_STATUS`` leave out lines on their way between units and can read up to 4 below the lines held, because a landing FIFO counts a line from its port register to its pop and a partition from the end of P0 to its drain pick.
+- Status and counters are exact once traffic has stopped for 16 cycles. While traffic runs, ``LANE_STATUS`` can read up to 4 below the lines accepted on the lane and not yet completed, since a landing FIFO counts a line from its port register to its pop, and ``PART_STATUS.lines`` up to 7 below the lines of partition N completed and not yet on ``drN``, since it counts a line from the end of P0 to its drain pick.
