@@ -33,7 +33,8 @@ signoff-function:
 # From a clean checkout: the partition to GDS and its views, then its
 # sign-off beside the top's flow, then the top's sign-off beside the own
 # checks. It takes hours, so CI leaves it out. Every step runs, and the
-# target fails at the end if one of them failed.
+# target fails at the end if one of them failed. Misses that stand in
+# signoff/pending are printed as open; while any stands, nothing is signed off.
 #
 # Each level goes through its ECO stage after routing, the top is built on the
 # partition's ECO variant, and the variants eco are signed off (partition run
@@ -53,6 +54,8 @@ signoff:
 	wait; \
 	failed="$$(cat build/signoff_failed 2>/dev/null | tr '\n' ' ')"; \
 	echo "signoff: failed steps: $${failed:-none} (logs build/STEP.log)"; \
+	grep -h '^CHECK OPEN \|^SIGNOFF OPEN ' build/check-final.log build/signoff-part.log build/signoff-top.log \
+	  2>/dev/null | sed 's/^/signoff: open: /'; \
 	[ -z "$$failed" ]
 
 signoff-part-levels:

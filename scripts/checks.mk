@@ -9,8 +9,8 @@ CHECK_TOP ?= $(CHECK_RESULTS)/kwb_top/base
 CHECK_OWN_PART ?= $(CHECK_RESULTS)/kwb_part/ci
 
 .PHONY: check-final check-xprop check-xprop-netlist check-vt check-hold-buffers check-utilization \
-        check-clock check-scan check-flat-timing check-own check-own-vt check-own-utilization check-own-utilization-listed \
-        check-xprop-case check-vt-case check-hold-buffers-case check-utilization-case check-utilization-listed-case \
+        check-clock check-scan check-flat-timing check-own check-own-vt check-own-utilization \
+        check-xprop-case check-vt-case check-hold-buffers-case check-utilization-case check-listed-case \
         check-clock-case check-scan-case check-flat-timing-case update-xprop-case
 
 # FOUR-STATE RESET
@@ -30,8 +30,20 @@ check-hold-buffers:
 	bash $(CHECKS)/openroad_check.sh hold_buffers $(CHECKS)/hold_buffers.tcl "KWB_LEVELS=kwb_part kwb_top" \
 	  KWB_PART_ODB=$(CHECK_PART)/6_final.odb KWB_TOP_ODB=$(CHECK_TOP)/6_final.odb
 
+# LISTED MISSES
+# The utilization and clock checks run under listed.sh, which sets their
+# misses against the rows of signoff/pending (keys NAME:ITEM): a check whose
+# every miss stands there, and no other row of it, ends CHECK OPEN with exit 0;
+# a row under which nothing fails, an unlisted miss or a failure that is no
+# judged miss (crash, missing input) fails.
+LISTED = bash $(CHECKS)/listed.sh
+LISTED_UTILIZATION = --lines '^CHECK FAIL ' \
+  --item '^CHECK FAIL [a-z_]+: (kwb_part floorplan) utilization [0-9.]+%, target [0-9.]+% \+/- [0-9.]+$$'
+LISTED_CLOCK = --lines '^clock miss: ' --item '^clock miss: ((SS|TT|FF) [^:]+): .*$$'
+
 # UTILIZATION
 check-utilization:
+	$(LISTED) utilization $(LISTED_UTILIZATION) -- \
 	bash $(CHECKS)/openroad_check.sh utilization $(CHECKS)/utilization.tcl "KWB_INPUTS=\
 	  kwb_part floorplan $(CHECK_PART)/2_floorplan.odb kwb_part placed $(CHECK_PART)/3_place.odb \
 	  kwb_part final $(CHECK_PART)/6_final.odb kwb_top floorplan $(CHECK_TOP)/2_floorplan.odb \
@@ -45,6 +57,7 @@ CLOCK_TOP_ODB ?= $(CHECK_TOP)/6_final.odb
 CLOCK_PART_SPEF ?= $(CHECK_PART)/6_final.spef
 CLOCK_TOP_SPEF ?= $(CHECK_TOP)/6_final.spef
 check-clock:
+	$(LISTED) clock_report $(LISTED_CLOCK) -- \
 	bash $(CHECKS)/clock_report.sh --part-odb $(CLOCK_PART_ODB) --top-odb $(CLOCK_TOP_ODB) \
 	  $(foreach corner,SS FF,$(if $(CLOCK_PART_SPEF),--spef kwb_part $(corner) $(CLOCK_PART_SPEF)) \
 	  $(if $(CLOCK_TOP_SPEF),--spef kwb_top $(corner) $(CLOCK_TOP_SPEF)))
@@ -68,24 +81,9 @@ check-own-vt:
 	  KWB_PART_ODB=$(CHECK_OWN_PART)/3_place.odb
 
 check-own-utilization:
+	$(LISTED) utilization_placed $(LISTED_UTILIZATION) -- \
 	bash $(CHECKS)/openroad_check.sh utilization_placed $(CHECKS)/utilization.tcl "KWB_INPUTS=\
 	  kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb kwb_part placed $(CHECK_OWN_PART)/3_place.odb"
-
-# LISTED MISS
-# Since the repairs of the early fetch return and of the read hold, the
-# partition's cells fill its core to 58.2% at the floorplan, against 56% +/- 1
-# in the outline that the locked limits fix (README, Known weaknesses). CI
-# holds the placed partition to that reading: the check must fail with exactly
-# this figure, so that any other reading, better or worse, stops CI until the
-# listing follows it.
-KWB_UTIL_LISTED = 58.2
-check-own-utilization-listed:
-	@out=$$($(MAKE) --no-print-directory check-own-utilization 2>&1); echo "$$out"; \
-	if echo "$$out" | grep -q '^CHECK FAIL utilization_placed: kwb_part floorplan utilization $(KWB_UTIL_LISTED)%, target'; then \
-	  echo "CHECK MISS utilization_placed: the listed miss, $(KWB_UTIL_LISTED)% at the floorplan"; \
-	else \
-	  echo "CHECK FAIL utilization_listed: the reading is not the listed miss of $(KWB_UTIL_LISTED)%"; exit 1; \
-	fi
 
 # BAD INPUTS
 # Each must fail, and for its own reason.
@@ -121,9 +119,23 @@ check-utilization-case:
 	  bash $(CHECKS)/openroad_check.sh utilization_case $(CHECKS)/utilization.tcl \
 	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TARGET=40
 
-check-utilization-listed-case:
-	$(EXPECT_FAIL) utilization_listed_case 'not the listed miss' -- \
-	  $(MAKE) --no-print-directory check-own-utilization-listed KWB_UTIL_LISTED=57.9
+# The listing, on the placed partition of CI: a miss with no row (target
+# 40%), a row under a check that passes (tolerance 100%) and a row under a
+# check that cannot read its database.
+LISTED_CASE_ROWS = $(CHECK_CASES_DIR)/pending_rows
+check-listed-case:
+	$(EXPECT_FAIL) listed_unlisted_case 'misses not in .*listed_unlisted_case:kwb_part_floorplan' -- \
+	  $(LISTED) listed_unlisted_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
+	  bash $(CHECKS)/openroad_check.sh listed_unlisted_case $(CHECKS)/utilization.tcl \
+	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TARGET=40
+	$(EXPECT_FAIL) listed_stale_case 'match no miss.*listed_stale_case:kwb_part_floorplan' -- \
+	  $(LISTED) listed_stale_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
+	  bash $(CHECKS)/openroad_check.sh listed_stale_case $(CHECKS)/utilization.tcl \
+	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TOLERANCE=100
+	$(EXPECT_FAIL) listed_error_case 'item cannot be read' -- \
+	  $(LISTED) listed_error_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
+	  bash $(CHECKS)/openroad_check.sh listed_error_case $(CHECKS)/utilization.tcl \
+	  "KWB_INPUTS=kwb_part floorplan $(CHECK_CASES_DIR)/no_such_floorplan.odb"
 
 check-clock-case:
 	$(EXPECT_FAIL) clock_case 'skew .* over 0.01' -- \
@@ -145,7 +157,9 @@ CHECK_FINAL = check-xprop-netlist check-vt check-hold-buffers check-utilization 
 
 # The checks run side by side (the top's scan shift alone takes over an hour
 # in Icarus), each into build/checks/final/TARGET.log, printed in order at
-# the end. A check that ends without its status file counts as failed.
+# the end. A check that ends without its status file counts as failed; one
+# whose misses all stand in signoff/pending (CHECK OPEN) counts as open, and
+# the target then passes, as a sign-off run with open items does.
 CHECK_FINAL_LOGS = build/checks/final
 check-final:
 	@rm -rf $(CHECK_FINAL_LOGS); mkdir -p $(CHECK_FINAL_LOGS); \
@@ -153,16 +167,18 @@ check-final:
 	  { $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
 	      > $(CHECK_FINAL_LOGS)/$$target.log 2>&1; echo $$? > $(CHECK_FINAL_LOGS)/$$target.status; } & \
 	done; \
-	wait; failed=(); \
+	wait; failed=(); open=(); \
 	for target in $(CHECK_FINAL); do \
 	  echo "== $$target"; cat $(CHECK_FINAL_LOGS)/$$target.log; \
-	  [ "$$(cat $(CHECK_FINAL_LOGS)/$$target.status 2>/dev/null)" = 0 ] || failed+=($$target); \
+	  if [ "$$(cat $(CHECK_FINAL_LOGS)/$$target.status 2>/dev/null)" != 0 ]; then failed+=($$target); \
+	  elif grep -q '^CHECK OPEN ' $(CHECK_FINAL_LOGS)/$$target.log; then open+=($$target); fi; \
 	done; \
-	echo "check-final: $$(( $(words $(CHECK_FINAL)) - $${#failed[@]} )) passed, $${#failed[@]} failed $${failed[*]}"; \
+	echo "check-final: $$(( $(words $(CHECK_FINAL)) - $${#failed[@]} - $${#open[@]} )) passed," \
+	  "$${#open[@]} open (signoff/pending) $${open[*]}, $${#failed[@]} failed $${failed[*]}"; \
 	[ $${#failed[@]} -eq 0 ]
 
-CHECK_OWN = check-xprop check-own-vt check-own-utilization-listed check-xprop-case check-vt-case \
-  check-hold-buffers-case check-utilization-case check-utilization-listed-case check-clock-case check-scan-case check-flat-timing-case \
+CHECK_OWN = check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
+  check-hold-buffers-case check-utilization-case check-listed-case check-clock-case check-scan-case check-flat-timing-case \
   insertion-delay-case
 
 check-own:

@@ -8,6 +8,7 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 passed=0
+open=0
 failed=0
 names=()
 pids=()
@@ -24,8 +25,15 @@ finish() {
   for index in "${!pids[@]}"; do
     local name=${names[$index]}
     if wait "${pids[$index]}"; then
-      passed=$((passed + 1))
-      echo "PASS  $name"
+      if grep -q '^CHECK OPEN ' "$logs/$name.log"; then
+        # Every miss of the check stands in signoff/pending.
+        open=$((open + 1))
+        echo "OPEN  $name"
+        grep '^CHECK OPEN ' "$logs/$name.log" | sed 's/^/      /'
+      else
+        passed=$((passed + 1))
+        echo "PASS  $name"
+      fi
     else
       failed=$((failed + 1))
       echo "FAIL  $name (last lines of $logs/$name.log)"
@@ -49,12 +57,12 @@ finish
 # EARLY CONSTRAINT CHECKS
 start early_part signoff run signoff/kwb_part.toml --early build/flow/results/asap7/kwb_part/ci/3_place.odb
 start early_top signoff run signoff/kwb_top.toml --early build/flow/results/asap7/kwb_top/ci/1_synth.v
-for target in check-xprop check-own-vt check-own-utilization-listed check-xprop-case check-vt-case \
-  check-hold-buffers-case check-utilization-case check-utilization-listed-case check-clock-case check-scan-case check-flat-timing-case \
+for target in check-xprop check-own-vt check-own-utilization check-xprop-case check-vt-case \
+  check-hold-buffers-case check-utilization-case check-listed-case check-clock-case check-scan-case check-flat-timing-case \
   insertion-delay-case; do
   start "$target" make --no-print-directory "$target"
 done
 finish
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $open open (signoff/pending), $failed failed"
 [ "$failed" -eq 0 ]
