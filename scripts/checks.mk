@@ -123,19 +123,16 @@ check-utilization-case:
 # 40%), a row under a check that passes (tolerance 100%) and a row under a
 # check that cannot read its database.
 LISTED_CASE_ROWS = $(CHECK_CASES_DIR)/pending_rows
+# $(call LISTED_CASE,NAME,FLOORPLAN_ODB,SETTING): the utilization check under the listing with the case rows.
+LISTED_CASE = $(LISTED) $(1) $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
+  bash $(CHECKS)/openroad_check.sh $(1) $(CHECKS)/utilization.tcl "KWB_INPUTS=kwb_part floorplan $(2)" $(3)
 check-listed-case:
 	$(EXPECT_FAIL) listed_unlisted_case 'misses not in .*listed_unlisted_case:kwb_part_floorplan' -- \
-	  $(LISTED) listed_unlisted_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
-	  bash $(CHECKS)/openroad_check.sh listed_unlisted_case $(CHECKS)/utilization.tcl \
-	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TARGET=40
+	  $(call LISTED_CASE,listed_unlisted_case,$(CHECK_OWN_PART)/2_floorplan.odb,KWB_UTIL_TARGET=40)
 	$(EXPECT_FAIL) listed_stale_case 'match no miss.*listed_stale_case:kwb_part_floorplan' -- \
-	  $(LISTED) listed_stale_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
-	  bash $(CHECKS)/openroad_check.sh listed_stale_case $(CHECKS)/utilization.tcl \
-	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TOLERANCE=100
+	  $(call LISTED_CASE,listed_stale_case,$(CHECK_OWN_PART)/2_floorplan.odb,KWB_UTIL_TOLERANCE=100)
 	$(EXPECT_FAIL) listed_error_case 'item cannot be read' -- \
-	  $(LISTED) listed_error_case $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
-	  bash $(CHECKS)/openroad_check.sh listed_error_case $(CHECKS)/utilization.tcl \
-	  "KWB_INPUTS=kwb_part floorplan $(CHECK_CASES_DIR)/no_such_floorplan.odb"
+	  $(call LISTED_CASE,listed_error_case,$(CHECK_CASES_DIR)/no_such_floorplan.odb)
 
 check-clock-case:
 	$(EXPECT_FAIL) clock_case 'skew .* over 0.01' -- \
