@@ -32,10 +32,11 @@ check-hold-buffers:
 
 # LISTED MISSES
 # The utilization and clock checks run under listed.sh, which sets their
-# misses against the rows of signoff/pending (keys NAME:ITEM): a check whose
-# every miss stands there, and no other row of it, ends CHECK OPEN with exit 0;
-# a row under which nothing fails, an unlisted miss or a failure that is no
-# judged miss (crash, missing input) fails.
+# misses against the rows of signoff/pending (keys NAME.ITEM, without the
+# colon of a sign-off row): a check whose every miss stands there, and no
+# other row of it, ends CHECK OPEN with exit 0; a row under which nothing
+# fails, an unlisted miss, a row NAME:ITEM or a failure that is no judged
+# miss (crash, missing input) fails.
 LISTED = bash $(CHECKS)/listed.sh
 LISTED_UTILIZATION = --lines '^CHECK FAIL ' \
   --item '^CHECK FAIL [a-z_]+: (kwb_part floorplan) utilization [0-9.]+%, target [0-9.]+% \+/- [0-9.]+$$'
@@ -120,19 +121,22 @@ check-utilization-case:
 	  "KWB_INPUTS=kwb_part floorplan $(CHECK_OWN_PART)/2_floorplan.odb" KWB_UTIL_TARGET=40
 
 # The listing, on the placed partition of CI: a miss with no row (target
-# 40%), a row under a check that passes (tolerance 100%) and a row under a
-# check that cannot read its database.
+# 40%), a row under a check that passes (tolerance 100%), a row under a
+# check that cannot read its database and a row of a missed item under a
+# key with a colon.
 LISTED_CASE_ROWS = $(CHECK_CASES_DIR)/pending_rows
 # $(call LISTED_CASE,NAME,FLOORPLAN_ODB,SETTING): the utilization check under the listing with the case rows.
 LISTED_CASE = $(LISTED) $(1) $(LISTED_UTILIZATION) --pending $(LISTED_CASE_ROWS) -- \
   bash $(CHECKS)/openroad_check.sh $(1) $(CHECKS)/utilization.tcl "KWB_INPUTS=kwb_part floorplan $(2)" $(3)
 check-listed-case:
-	$(EXPECT_FAIL) listed_unlisted_case 'misses not in .*listed_unlisted_case:kwb_part_floorplan' -- \
+	$(EXPECT_FAIL) listed_unlisted_case 'misses not in .*listed_unlisted_case[.]kwb_part_floorplan' -- \
 	  $(call LISTED_CASE,listed_unlisted_case,$(CHECK_OWN_PART)/2_floorplan.odb,KWB_UTIL_TARGET=40)
-	$(EXPECT_FAIL) listed_stale_case 'match no miss.*listed_stale_case:kwb_part_floorplan' -- \
+	$(EXPECT_FAIL) listed_stale_case 'match no miss.*listed_stale_case[.]kwb_part_floorplan' -- \
 	  $(call LISTED_CASE,listed_stale_case,$(CHECK_OWN_PART)/2_floorplan.odb,KWB_UTIL_TOLERANCE=100)
 	$(EXPECT_FAIL) listed_error_case 'item cannot be read' -- \
 	  $(call LISTED_CASE,listed_error_case,$(CHECK_CASES_DIR)/no_such_floorplan.odb)
+	$(EXPECT_FAIL) listed_colon_case 'key with a colon.*listed_colon_case:kwb_part_floorplan' -- \
+	  $(call LISTED_CASE,listed_colon_case,$(CHECK_OWN_PART)/2_floorplan.odb)
 
 check-clock-case:
 	$(EXPECT_FAIL) clock_case 'skew .* over 0.01' -- \

@@ -82,7 +82,7 @@ Other targets: `make lint`, `make model` (Murphi models, needs the Debian packag
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (the partition and its views for SS, TT and FF, then the top), writes the top's bump sites, runs `signoff run` on the partition beside the top's flow and on the top beside the project's own checks on the final layouts (four-state reset, Vt mix, hold buffers, utilization, clock window, scan shift, flat timing), and names the steps that failed. It takes each level through its ECO stage after routing, which repairs the routed database, routes only the nets that it changes, and runs again on its own result while the level's timing reading (`flow/scripts/eco_timing.tcl`, one mode and corner a session) misses, up to two iterations on the partition and six on the top. At the top the stage also builds long buffer chains to the partitions and the ports again at a fixed pitch (`flow/scripts/eco_feeds.tcl`) and takes hold cells out while they exceed 9.8% of the cell area (`flow/scripts/eco_hold_cells.tcl`). Once two readings in a row miss setup alone, the next iteration runs in the flavor mode: setup repair by threshold voltage swaps alone, judged on the routed extraction and made on the routed database without taking up a wire (`flow/scripts/eco_flavor.tcl`, which fails on any other change, as `make -f flow/flow.mk check-eco-flavor-case` shows on the routed partition). A reading that misses only hold or the clock floor (a register clocked before 385 ps at SS) is followed by an iteration in the clock mode, which puts such registers behind late-clock buffers and repairs hold, and nothing else. The stage fails when timing still misses after the last, and the variants `eco` are signed off (`KWB_SIGNOFF_ECO=0` signs off the routed databases of the variant `base`). The timing reading fails its bad input (`make -f flow/flow.mk check-eco-timing-case`, on the routed partition). It takes hours and is not part of CI. The flow runs at a fixed 14 threads at each level (`KWB_PART_THREADS`, `KWB_TOP_THREADS` and `KWB_PART_ECO_THREADS` in `flow/flow.mk`; partition run 14 ran the partition's ECO at 6), since placement, repair and routing come out differently at another count. On a clean clone of commit f667451 with an empty HOME, `make signoff` (then with 14 threads given on the command line) ran whole in 5 hours 3 minutes on 15 cores and named the steps that missed, as listed for partition run 9 and top run 15. The run of this build, on a clone brought to f9d3b7c, is recorded in `runs/closure.rst` (One make signoff on a clean clone).
 
-Misses that are not met yet stand in `signoff/pending`, a row each, and nothing is signed off while one stands. Rows of the project's own checks take the key CHECK:ITEM, where CHECK is the name in the check's verdict line and ITEM the missed target with blanks as underscores; the utilization and clock checks run under `scripts/checks/listed.sh`, which sets their misses against these rows. A check whose every miss has a row, and which has no other row, prints CHECK OPEN and counts as open for CI, `make check-final` and `make signoff`, which carry on; a row under a check that passes, a miss without a row, or a failure that is no judged miss (a crash, a missing input) fails, as `make check-listed-case` shows on the placed partition. The other own checks have no rows and fail on any miss.
+Misses that are not met yet stand in `signoff/pending`, a row each, and nothing is signed off while one stands. Rows of the project's own checks take the key CHECK.ITEM, without a colon, where CHECK is the name in the check's verdict line and ITEM the missed target with blanks as underscores (`signoff` reads a key with a colon, NAME:CHECK or NAME:CHECK:ITEM, as one of its own rows); the utilization and clock checks run under `scripts/checks/listed.sh`, which sets their misses against these rows. A check whose every miss has a row, and which has no other row, prints CHECK OPEN and counts as open for CI, `make check-final` and `make signoff`, which carry on; a row under a check that passes, a miss without a row, a row of the check under a key with a colon, or a failure that is no judged miss (a crash, a missing input) fails, as `make check-listed-case` shows on the placed partition. The other own checks have no rows and fail on any miss.
 
 Tools needed: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with `read_slang`, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout with its Python module, and rumur for the models. `scripts/install.sh` stops the build when one is missing.
 
