@@ -66,8 +66,8 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Detailed routing of the fifth and sixth iterations stopped both times on the scan enable pin of `u_steering.g_partition[2].u_queue.in_line[80]` (no access point), and the second round routed clean each time. The partition's ECO stage runs again in every `make signoff`, since it has no record of its inputs.
 - The partition ignores a fetch return for five cycles after the fetch's pick, which counts one south port register on `drN` and one on `rrN` in the top. A change of those registers must change the count with them.
 - The testbench bounds a drain beside a stream of reads to other addresses of its bank at 10 cycles after the credit (`test=reads`), a bound of its own, since the interface gives no credit-to-drain latency; 6 cycles were the most seen. The register clock is seen by the testbench only through `reg_phase`, and the AXI4-Lite phase check is not run on netlists from a random start.
-- The partition's floorplan utilization misses its target: 58.2% against 56% +/- 1. The repairs of the early fetch return and the read hold added 139 um2 of cells (25 and 64 flops with their selection and decode, and the sizing of the new hold path at the floorplan), and the outline is fixed by the locked limits (die area at most 11,310 um2). The partition's logic held 56.9% before them, at the edge of the tolerance. Room for the 139 um2 has not been found in the partition's logic. The miss stands in `signoff/pending` (`utilization:kwb_part_floorplan`, `utilization_placed:kwb_part_floorplan`).
-- The clock window misses on the layouts of the interface repairs (`make check-final` clock report, partition run 16 and top run 28): six of the partition's eight data macro clock pins arrive 245.0 to 251.1 ps after the partition pin, against 160 to 240 ps, and so at 481.4 to 488.4 ps at the top in partitions 0 and 1, whose pins came at 236.4 and 237.3 ps, against 380 to 480 ps; the skew over all core sinks is 102.1 ps against 100. Each macro's own leaf buffer (`flow/scripts/clock_attach.tcl`) stands beside the leaf buffer of the nearest flop on its clock root, and for data macros 1 to 3 of partition run 16 that lay 24 to 28 um from the macro's clock pins (9 to 11 um for data macro 0 and the meta macro): over that wire the buffer drives the two 25 fF pins with 79 to 90 ps of slew and 31 to 36 ps of delay at SS (a session on partition run 16's routed database and extraction). The ECO's timing reading holds the partition pins to 221 to 239 ps, which allows the top's miss; with these macro pins, 229 ps would be the latest pin that keeps them inside 480. Sign-off's clock checks pass on both levels. The partition's tree was not built again. The misses stand in `signoff/pending` (`clock_report:SS_kwb_part_after_pin`, `clock_report:SS_u_part0_sinks`, `clock_report:SS_u_part1_sinks`, `clock_report:SS_design`).
+- The partition's floorplan utilization misses its target: 58.2% against 56% +/- 1. The repairs of the early fetch return and the read hold added 139 um2 of cells (25 and 64 flops with their selection and decode, and the sizing of the new hold path at the floorplan), and the outline is fixed by the locked limits (die area at most 11,310 um2). The partition's logic held 56.9% before them, at the edge of the tolerance. Room for the 139 um2 has not been found in the partition's logic. The miss stands in `signoff/pending` (`utilization.kwb_part_floorplan`, `utilization_placed.kwb_part_floorplan`).
+- The clock window misses on the layouts of the interface repairs (`make check-final` clock report, partition run 16 and top run 28): six of the partition's eight data macro clock pins arrive 245.0 to 251.1 ps after the partition pin, against 160 to 240 ps, and so at 481.4 to 488.4 ps at the top in partitions 0 and 1, whose pins came at 236.4 and 237.3 ps, against 380 to 480 ps; the skew over all core sinks is 102.1 ps against 100. Each macro's own leaf buffer (`flow/scripts/clock_attach.tcl`) stands beside the leaf buffer of the nearest flop on its clock root, and for data macros 1 to 3 of partition run 16 that lay 24 to 28 um from the macro's clock pins (9 to 11 um for data macro 0 and the meta macro): over that wire the buffer drives the two 25 fF pins with 79 to 90 ps of slew and 31 to 36 ps of delay at SS (a session on partition run 16's routed database and extraction). The ECO's timing reading holds the partition pins to 221 to 239 ps, which allows the top's miss; with these macro pins, 229 ps would be the latest pin that keeps them inside 480. Sign-off's clock checks pass on both levels. The partition's tree was not built again. The misses stand in `signoff/pending` (`clock_report.SS_kwb_part_after_pin`, `clock_report.SS_u_part0_sinks`, `clock_report.SS_u_part1_sinks`, `clock_report.SS_design`).
 - A row of `signoff/pending` names a check and an item, not a figure: a listed miss that grows (a utilization of 59%, a macro pin at 260 ps) is still reported open. The row's text gives the figure of the run it names.
 
 ## Using it
