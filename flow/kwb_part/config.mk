@@ -36,6 +36,11 @@ export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 
+# CLOCK TREE
+# Each macro's leaf buffer stands at the free spot nearest its clock pin
+# (flow/scripts/clock_attach.tcl).
+export KWB_MACRO_BUFFER_AT_PIN = 1
+
 # SCAN
 export KWB_SCAN_CHAINS = 0 1 2 3
 

@@ -1,8 +1,14 @@
 # MACRO CLOCK PINS
-# Each macro gets a leaf buffer of its own, beside the leaf buffer of the
-# nearest flop on the same clock root and driven from the same net, so that it
-# is clocked with the registers around it. On a shared leaf net its large clock
+# Each macro gets a leaf buffer of its own, driven from the net that drives
+# the leaf buffer of the nearest flop on the same clock root, so that it is
+# clocked with the registers around it. On a shared leaf net its large clock
 # pins came 30 ps late, which cost hold buffers at its write ports.
+#
+# With KWB_MACRO_BUFFER_AT_PIN = 1 the buffer stands at the free spot nearest
+# the macro's clock pin, and the light input wire, not the 50 fF of clock
+# pins, takes the distance. Beside the leaf buffer (the default), three of
+# the partition's data macro buffers of partition run 16 lay 24 to 28 um from
+# their pins, and drove them 31 to 36 ps late with 79 to 90 ps of slew at SS.
 source $::env(KWB_SCRIPTS)/clock_floor.tcl
 
 proc kwb_clock_root {net} {
@@ -25,6 +31,52 @@ proc kwb_pin_location {iterm} {
     lassign [[$iterm getInst] getLocation] x y
   }
   return [list $x $y]
+}
+
+# The spot nearest (x, y) on a 1 um grid up to 40 um away in each axis where
+# a buffer lies inside the core and 3 um or more from every macro, or {} if
+# there is none.
+proc kwb_macro_buffer_spot {block core core_y_min core_y_max row_height x y} {
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      set box [$other getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set halo [ord::microns_to_dbu 3.0]
+  set width [ord::microns_to_dbu 3.0]
+  set step [ord::microns_to_dbu 1.0]
+  set best_spot {}
+  set best_distance 0
+  for {set dx -40} {$dx <= 40} {incr dx} {
+    for {set dy -40} {$dy <= 40} {incr dy} {
+      set spot_x [expr {$x + $dx * $step}]
+      set spot_y [expr {$y + $dy * $step}]
+      if {$spot_x < [$core xMin] || $spot_x > [$core xMax] - $width
+          || $spot_y < $core_y_min || $spot_y > $core_y_max - $row_height} {
+        continue
+      }
+      set free 1
+      foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$spot_x > $box_x0 - $halo - $width && $spot_x < $box_x1 + $halo
+            && $spot_y > $box_y0 - $halo - $row_height && $spot_y < $box_y1 + $halo} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set distance [expr {abs($dx) + abs($dy)}]
+      if {$best_spot eq {} || $distance < $best_distance} {
+        set best_spot [list $spot_x $spot_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best_spot
 }
 
 set block [ord::get_db_block]
@@ -86,19 +138,31 @@ dict for {inst_name pin_list} $macro_pins {
     }
     set upper_net [[[$upper_driver getInst] findITerm A] getNet]
   }
-  # Placed at the leaf buffer, so that the upper net does not grow, but four
+  # Beside the leaf buffer, so that the upper net does not grow, but four
   # rows up or down, so that the legalizer cannot bring the two onto one
   # supply rail: in the row above the leaf buffer, the pair of 16x buffers
   # set the static drop of partition runs 11 and 12 (0.86% against 0.8%).
+  # At the pin, in the row of the free spot and the rows next to it.
   # At the top each clock pin (25 fF) gets a buffer of its own, since with
   # one for both pins the macros of lane 0 were the latest sinks.
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  set offsets [list 4 -4 8 -8]
+  set placement "beside [$leaf_buffer getName] ([expr {$best_distance / 1000.0}] um from its flop)"
+  if {[info exists ::env(KWB_MACRO_BUFFER_AT_PIN)] && $::env(KWB_MACRO_BUFFER_AT_PIN)} {
+    set spot [kwb_macro_buffer_spot $block $core $core_y_min $core_y_max $row_height $x $y]
+    if {$spot eq {}} {
+      error "no free spot within 40 um of the clock pin of $inst_name"
+    }
+    lassign $spot leaf_x spot_y
+    set leaf_y [expr {$core_y_min + round(double($spot_y - $core_y_min) / $row_height) * $row_height}]
+    set offsets [list 0 1 -1 2]
+    set placement "at ([ord::dbu_to_microns $leaf_x], [ord::dbu_to_microns $leaf_y]), for its clock pin at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+  }
   set groups [list $pin_list]
   if {[info exists ::env(KWB_MACRO_PIN_BUFFERS)] && $::env(KWB_MACRO_PIN_BUFFERS)} {
     set groups [lmap pin $pin_list {list $pin}]
   }
   set leaf_row [expr {($leaf_y - $core_y_min) / $row_height}]
-  set offsets [list 4 -4 8 -8]
   foreach group $groups offset [lrange $offsets 0 [expr {[llength $groups] - 1}]] {
     set buffer_y [expr {$core_y_min + ($leaf_row + $offset) * $row_height}]
     if {$buffer_y < $core_y_min || $buffer_y > $core_y_max - $row_height} {
@@ -119,7 +183,7 @@ dict for {inst_name pin_list} $macro_pins {
       [$inst findITerm [lindex $pin 0]] connect $macro_net
     }
   }
-  puts "$inst_name: [llength $groups] own leaf buffers beside [$leaf_buffer getName] ([expr {$best_distance / 1000.0}] um from its flop)"
+  puts "$inst_name: [llength $groups] own leaf buffers $placement"
 }
 
 # CLOCK BUFFERS OVER MACROS
