@@ -193,7 +193,7 @@ The clock enters at the middle of the west edge. A balanced trunk runs east in t
 
 - Useful skew stays inside the window. Input port registers sit early (up to 40 ps before the mean, inside the 47 ps that sign-off allows port registers at 5% of the period), so that hold at 0 ps minimum input delay needs about one cell per input.
 - On the zero-logic hops into a partition (steering queue and read return), the top's launching registers sit late in the window and the partition's capturing registers early, so hold closes with few buffers.
-- Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early. Each macro gets a leaf buffer of its own, driven from the net of the leaf buffer of its nearest flop, because on a shared leaf net its clock pins arrived 30 ps late and cost hold buffers at the write ports. In the partition that buffer stands at the free spot nearest the macro's clock pin, so that the buffer's input wire, not the macro's 50 fF of clock pins, takes the distance (beside the flop's leaf buffer, three data macros of partition run 16 were clocked 245.0 to 251.1 ps after the pin); at the top it stands beside the flop's leaf buffer.
+- Macro clock pins are taken off the macro tree before clock tree synthesis and hung on the register tree after it, so that the tree builder does not clock them early. Each macro gets a leaf buffer of its own, driven from the net of the leaf buffer of its nearest flop, because on a shared leaf net its clock pins arrived 30 ps late and cost hold buffers at the write ports. In the partition each clock pin gets a buffer of its own, at the free spot nearest the macro's clock pins, so that the buffer's input wire, not the pin's 25 fF, takes the distance (with one buffer for both pins beside the flop's leaf buffer, three data macros of partition run 16 were clocked 245.0 to 251.1 ps after the pin). At the top each clock pin gets a buffer of its own beside the flop's leaf buffer.
 - The partition pins are fed by a trunk of their own, an H-tree from the clock port with equal branches, built after the tree builder has clocked the top's registers. The top's tree is then delayed at its root until its sinks reach the middle of the window.
 - The partition's tree is built with SLVT clock buffers (``BUFx12f``, ``BUFx16f``). With LVT buffers its sinks lay 290 to 380 ps after the pin. Routed and extracted (partition run 7), its sinks lie 180 to 238 ps after the pin at SS, with 58 ps of skew. The trunk to the partition pins is bound by its wire (about 370 um from the port to each pin, 33 ps a 100 um stage at SS), so 230 ps is about as early as the pins can be reached.
 

@@ -37,9 +37,13 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 12
 
 # CLOCK TREE
-# Each macro's leaf buffer stands at the free spot nearest its clock pin
-# (flow/scripts/clock_attach.tcl).
+# Each macro clock pin gets a leaf buffer of its own, at the free spot
+# nearest the macro's clock pins (flow/scripts/clock_attach.tcl). With one
+# buffer for both pins of a macro, data macro 2 came 7.4 ps later on the
+# clock tree step's estimate (246.4 against 239.0 ps after the pin at SS)
+# and 242.6 ps routed.
 export KWB_MACRO_BUFFER_AT_PIN = 1
+export KWB_MACRO_PIN_BUFFERS = 1
 
 # SCAN
 export KWB_SCAN_CHAINS = 0 1 2 3

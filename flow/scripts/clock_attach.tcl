@@ -143,8 +143,9 @@ dict for {inst_name pin_list} $macro_pins {
   # supply rail: in the row above the leaf buffer, the pair of 16x buffers
   # set the static drop of partition runs 11 and 12 (0.86% against 0.8%).
   # At the pin, in the row of the free spot and the rows next to it.
-  # At the top each clock pin (25 fF) gets a buffer of its own, since with
-  # one for both pins the macros of lane 0 were the latest sinks.
+  # With KWB_MACRO_PIN_BUFFERS = 1 each clock pin (25 fF) gets a buffer of
+  # its own: at the top, with one for both pins, the macros of lane 0 were
+  # the latest sinks.
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
   set offsets [list 4 -4 8 -8]
   set placement "beside [$leaf_buffer getName] ([expr {$best_distance / 1000.0}] um from its flop)"
