@@ -44,6 +44,16 @@ export HOLD_SLACK_MARGIN = 12
 # and 242.6 ps routed.
 export KWB_MACRO_BUFFER_AT_PIN = 1
 export KWB_MACRO_PIN_BUFFERS = 1
+# Each of those buffers stands centred over a supply strap of M5, where its
+# rail current goes straight up the vias: at the start of the rows beside
+# the meta macro, 3 um short of the first strap, its two buffers set the
+# partition's static drop at sign-off (0.94% against 0.8%, db93e36).
+export KWB_MACRO_BUFFER_STRAP_LAYER = M5
+# A leaf of the tree whose sinks span more than this (um, half perimeter)
+# is cut in two (clock_attach.tcl): one leaf of the drain's gated clock
+# spanned 64 um with 30 sinks and its far sinks came at 62 ps of slew at TT
+# at sign-off (db93e36), against 60.
+export KWB_CLOCK_LEAF_SPAN = 45
 
 # SCAN
 export KWB_SCAN_CHAINS = 0 1 2 3

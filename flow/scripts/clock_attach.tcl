@@ -35,8 +35,11 @@ proc kwb_pin_location {iterm} {
 
 # The spot nearest (x, y) on a 1 um grid up to 40 um away in each axis where
 # a buffer lies inside the core and 3 um or more from every macro, or {} if
-# there is none.
-proc kwb_macro_buffer_spot {block core core_y_min core_y_max row_height x y} {
+# there is none. With a list of straps (centre, lower and upper end, in
+# database units), a spot's x is instead one that centres a buffer of
+# buffer_width over a strap, on the site grid, within the strap's length, so
+# that the buffer's rail current goes straight up the strap's vias.
+proc kwb_macro_buffer_spot {block core core_y_min core_y_max row_height x y {straps {}} {buffer_width 0} {site_width 0}} {
   set boxes {}
   foreach other [$block getInsts] {
     if {[[$other getMaster] isBlock]} {
@@ -49,11 +52,26 @@ proc kwb_macro_buffer_spot {block core core_y_min core_y_max row_height x y} {
   set step [ord::microns_to_dbu 1.0]
   set best_spot {}
   set best_distance 0
-  for {set dx -40} {$dx <= 40} {incr dx} {
+  set spots_x {}
+  if {[llength $straps] == 0} {
+    for {set dx -40} {$dx <= 40} {incr dx} {
+      lappend spots_x [list [expr {$x + $dx * $step}] $core_y_min $core_y_max]
+    }
+  } else {
+    foreach strap $straps {
+      lassign $strap centre strap_y0 strap_y1
+      set spot_x [expr {[$core xMin] + (($centre - $buffer_width / 2 - [$core xMin]) / $site_width) * $site_width}]
+      if {abs($spot_x - $x) <= 40 * $step} {
+        lappend spots_x [list $spot_x [expr {max($strap_y0, $core_y_min)}] [expr {min($strap_y1, $core_y_max)}]]
+      }
+    }
+  }
+  foreach spot_range $spots_x {
+    lassign $spot_range spot_x spot_y_min spot_y_max
     for {set dy -40} {$dy <= 40} {incr dy} {
-      set spot_x [expr {$x + $dx * $step}]
       set spot_y [expr {$y + $dy * $step}]
       if {$spot_x < [$core xMin] || $spot_x > [$core xMax] - $width
+          || $spot_y < $spot_y_min || $spot_y > $spot_y_max - $row_height
           || $spot_y < $core_y_min || $spot_y > $core_y_max - $row_height} {
         continue
       }
@@ -69,7 +87,7 @@ proc kwb_macro_buffer_spot {block core core_y_min core_y_max row_height x y} {
       if {!$free} {
         continue
       }
-      set distance [expr {abs($dx) + abs($dy)}]
+      set distance [expr {abs($spot_x - $x) + abs($dy) * $step}]
       if {$best_spot eq {} || $distance < $best_distance} {
         set best_spot [list $spot_x $spot_y]
         set best_distance $distance
@@ -103,6 +121,30 @@ set macro_levels_up 1
 if {[info exists ::env(KWB_MACRO_CLOCK_LEVELS)]} {
   set macro_levels_up $::env(KWB_MACRO_CLOCK_LEVELS)
 }
+# The power net's straps on KWB_MACRO_BUFFER_STRAP_LAYER, for the macros'
+# own leaf buffers at their pins.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set macro_straps {}
+if {[info exists ::env(KWB_MACRO_BUFFER_STRAP_LAYER)] && $::env(KWB_MACRO_BUFFER_STRAP_LAYER) ne ""} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "POWER"} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(KWB_MACRO_BUFFER_STRAP_LAYER)
+            || [$box getDY] <= [$box getDX]} {
+          continue
+        }
+        lappend macro_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $macro_straps] == 0} {
+    error "no power strap on $::env(KWB_MACRO_BUFFER_STRAP_LAYER) for the macros' leaf buffers"
+  }
+}
+
 set macro_pins {}
 foreach entry $::kwb_macro_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -142,7 +184,12 @@ dict for {inst_name pin_list} $macro_pins {
   # rows up or down, so that the legalizer cannot bring the two onto one
   # supply rail: in the row above the leaf buffer, the pair of 16x buffers
   # set the static drop of partition runs 11 and 12 (0.86% against 0.8%).
-  # At the pin, in the row of the free spot and the rows next to it.
+  # At the pin, in the row of the free spot and every second row from it,
+  # for the same reason. With KWB_MACRO_BUFFER_STRAP_LAYER the spot centres
+  # the buffer over a supply strap of that layer: the rows beside the
+  # macros' pin edges start 3 um short of the first strap, and there the
+  # meta macro's two buffers, in rows next to each other, set the static
+  # drop of the partition of db93e36 at sign-off (0.94% against 0.8%).
   # With KWB_MACRO_PIN_BUFFERS = 1 each clock pin (25 fF) gets a buffer of
   # its own: at the top, with one for both pins, the macros of lane 0 were
   # the latest sinks.
@@ -150,13 +197,14 @@ dict for {inst_name pin_list} $macro_pins {
   set offsets [list 4 -4 8 -8]
   set placement "beside [$leaf_buffer getName] ([expr {$best_distance / 1000.0}] um from its flop)"
   if {[info exists ::env(KWB_MACRO_BUFFER_AT_PIN)] && $::env(KWB_MACRO_BUFFER_AT_PIN)} {
-    set spot [kwb_macro_buffer_spot $block $core $core_y_min $core_y_max $row_height $x $y]
+    set spot [kwb_macro_buffer_spot $block $core $core_y_min $core_y_max $row_height $x $y \
+      $macro_straps [[$leaf_buffer getMaster] getWidth] $site_width]
     if {$spot eq {}} {
       error "no free spot within 40 um of the clock pin of $inst_name"
     }
     lassign $spot leaf_x spot_y
     set leaf_y [expr {$core_y_min + round(double($spot_y - $core_y_min) / $row_height) * $row_height}]
-    set offsets [list 0 1 -1 2]
+    set offsets [list 0 2 -2 4]
     set placement "at ([ord::dbu_to_microns $leaf_x], [ord::dbu_to_microns $leaf_y]), for its clock pin at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
   }
   set groups [list $pin_list]
@@ -345,6 +393,130 @@ if {[info exists ::env(KWB_CLOCK_SPLIT_FANOUT)] && $::env(KWB_CLOCK_SPLIT_FANOUT
     incr split_count
   }
   puts "clock nets split: $split_count"
+}
+
+# LEAF SPAN
+# The builder's clusters of gated registers can span the block: on the
+# partition of db93e36 one leaf of the drain's gated clock reached 30 sinks
+# over 64 um, which the placement estimate read at 17 ps of slew and
+# sign-off, routed, at 62 ps at TT on its far 8 sinks, against 60. A leaf
+# net whose sinks span more than KWB_CLOCK_LEAF_SPAN um (half perimeter,
+# driver included) is cut in two along its longer axis where the wider part
+# is narrowest, and the part away from the driver goes to a copy of the
+# driver at that part's centre, on the same input net, until every leaf lies
+# within the span or after three rounds.
+proc kwb_leaf_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        lappend sinks [list $iterm {*}[kwb_pin_location $iterm]]
+      }
+    }
+  }
+  return $sinks
+}
+# Cuts loads ({iterm x y} each) in two along their longer axis, where the
+# larger half perimeter of the two parts is least; returns the part nearer
+# (x, y) first.
+proc kwb_leaf_cut {loads x y} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set best_cut 0
+  set best_span 0
+  for {set cut 1} {$cut < [llength $loads]} {incr cut} {
+    set span 0
+    foreach part [list [lrange $loads 0 [expr {$cut - 1}]] [lrange $loads $cut end]] {
+      set points [lmap load $part {lrange $load 1 2}]
+      set span [expr {max($span, [kwb_net_span $points {*}[lindex $points 0]])}]
+    }
+    if {$best_cut == 0 || $span < $best_span} {
+      set best_cut $cut
+      set best_span $span
+    }
+  }
+  set first [lrange $loads 0 [expr {$best_cut - 1}]]
+  set second [lrange $loads $best_cut end]
+  set position [expr {$axis == 1 ? $x : $y}]
+  if {abs([lindex $first 0 $axis] - $position) > abs([lindex $second end $axis] - $position)} {
+    return [list $second $first]
+  }
+  return [list $first $second]
+}
+
+if {[info exists ::env(KWB_CLOCK_LEAF_SPAN)] && $::env(KWB_CLOCK_LEAF_SPAN) ne ""} {
+  set span_limit [ord::microns_to_dbu $::env(KWB_CLOCK_LEAF_SPAN)]
+  set split_count 0
+  for {set round 0} {$round <= 3} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks [kwb_leaf_sinks $net]
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      set driver [kwb_clock_driver $net]
+      set points [lmap sink $sinks {lrange $sink 1 2}]
+      if {$driver ne "NULL"} {
+        lappend points [kwb_pin_location $driver]
+      }
+      set span [kwb_net_span $points {*}[lindex $points 0]]
+      if {$span > $span_limit} {
+        lappend wide [list $net $driver $span]
+      }
+    }
+    if {[llength $wide] == 0} {
+      break
+    }
+    if {$round == 3} {
+      error "[llength $wide] clock leaves still span more than $::env(KWB_CLOCK_LEAF_SPAN) um after three rounds"
+    }
+    foreach entry $wide {
+      lassign $entry net driver span
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "clock leaf [$net getName] spans [ord::dbu_to_microns $span] um and has no buffer to copy"
+      }
+      set inst [$driver getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [list $iterm {*}[kwb_pin_location $iterm]]
+        }
+      }
+      lassign [kwb_pin_location $driver] x y
+      lassign [kwb_leaf_cut $loads $x $y] near far
+      set far_x 0
+      set far_y 0
+      foreach load $far {
+        set far_x [expr {$far_x + [lindex $load 1]}]
+        set far_y [expr {$far_y + [lindex $load 2]}]
+      }
+      set far_x [expr {$far_x / [llength $far]}]
+      set far_y [expr {$far_y / [llength $far]}]
+      set name "[$inst getName]_span$round"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation $far_x $far_y
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$inst findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr split_count
+      puts "clock leaf [$net getName] ([llength $loads] sinks over [ord::dbu_to_microns $span] um):\
+        [llength $far] move to $name at ([ord::dbu_to_microns $far_x], [ord::dbu_to_microns $far_y])"
+    }
+  }
+  puts "clock leaves split for their span: $split_count"
 }
 
 # CLOCK NETS ACROSS THE PARTITION ROW
