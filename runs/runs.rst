@@ -496,3 +496,23 @@ Each row is one run of the flow. Up to top run 5, slack is setup at SS in the ``
      - 0
      - 9 router violations left after detailed routing (M2 short, M3 and M4 spacing, M4 end-of-line), 0 after the first ECO iteration's routing
      - partition pins 224.2, 226.2, 236.4 and 237.3 ps routed at SS without derate after the ECO, inside 221 to 239 ps; 57 routed-slew repeaters in the first ECO iteration; check-final fails on the clock window (data macro pins of partitions 0 and 1 at up to 488.4 ps) and the partition's utilization
+   * - part 17
+     - partition
+     - 2992f1e with the flow of db93e36 (two-input xp cells free, each macro clock pin with a buffer of its own at the pin); ``make signoff`` on a clean checkout
+     - synthesis to GDS, ECO stage, views, sign-off: SIGNOFF FAIL on four items that no row of ``signoff/pending`` covers: static drop 0.94% (5.91 mV, at most 0.8%) at the meta macro's wclk pin buffer, clock pin slew 62.0 ps at TT (at most 60) on 8 of 7,059 pins, at ``u_drain.dr_data[249]``, and the record (cell area 5,444, 31,640 cells at synthesis, wire 284,570 um against the figures of part 16)
+     - see sign-off
+     - 0
+     - see sign-off
+     - 0 (global routing of the same database in an earlier build)
+     - 0 router violations after detailed routing (12,808 after the first pass) in an earlier build
+     - utilization 55.8% at the floorplan; the routed clock report of an earlier build read sinks at 183.9 to 238.5 ps after the pin at SS (data macros 218.1 to 235.7 ps), and its first ECO iteration read a clock pin slew of 65.3 ps at SS at ``u_drain.dr_data[249]``
+   * - part 18
+     - partition
+     - 2992f1e with the flow of 1a88a7a (macro pin buffers centred over an M5 strap, leaves cut at a span of 45 um); from the placement of part 17, which the flow reproduced (55.8% at the floorplan)
+     - clock tree to GDS (detailed routing 24 minutes, 12,702 violations after the first pass, 0 after the last), two ECO iterations (repair mode 25 minutes, clock mode 39 minutes), views, sign-off with ``--record``: SIGNOFF PASS (28 passed)
+     - +20.3 ps at global routing (flow estimate, 20 ps margin), -4.9 ps routed (flow extraction), +6.3 ps after the ECO (timing reading), +6.293 ps at sign-off (SS)
+     - 0
+     - +12.0 ps at global routing, -9.9 ps routed, -3.0 ps at FF after the first ECO iteration (3 endpoints), +2.9 ps after the second; +2.913 ps at sign-off (FF, into ``u_data3.u_macro/wdata_in[62]``)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 5,444.2 um2; 31,640 cells at synthesis; utilization 55.8% at the floorplan, 61.4% routed; power 47.7 mW; static drop 0.61% (3.82 mV at data macro 1); clock pin slew at most 47.8 ps at TT; sinks 182.6 to 237.3 ps after the pin at SS, skew 54.7 ps; hold cells 4.26% of the cell area; SLVT 13.4% of cells

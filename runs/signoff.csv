@@ -4,18 +4,18 @@ kwb_part,bench_ingress_lines_per_cycle,2
 kwb_part,bench_partition_lines_per_cycle,1
 kwb_part,bench_read_commands_per_cycle,2
 kwb_part,bench_verdict_latency_cycles,6
-kwb_part,cell_area_um2,5671.63
+kwb_part,cell_area_um2,5444.23
 kwb_part,core_area_um2,10840.4
 kwb_part,die_area_um2,11309.9
 kwb_part,excepted_endpoints,0
 kwb_part,exceptions,3
-kwb_part,hold_slack_ns,0.007567
+kwb_part,hold_slack_ns,0.002913
 kwb_part,period_ns,0.941
-kwb_part,power_mw,48.0779
-kwb_part,setup_slack_ns,0.006065
-kwb_part,synth_cells,30558
+kwb_part,power_mw,47.712
+kwb_part,setup_slack_ns,0.006293
+kwb_part,synth_cells,31640
 kwb_part,timed_endpoints,37441
-kwb_part,wire_length_um,296558
+kwb_part,wire_length_um,284384
 kwb_top,bench_cycles,3726
 kwb_top,bench_ingress_lines_per_cycle,2
 kwb_top,bench_partition_lines_per_cycle,1

@@ -330,3 +330,27 @@ Top run 28 after its sixth ECO iteration
 ----------------------------------------
 
 The top of the interface repairs (RTL of 2992f1e) on the views of partition run 16, after four ECO iterations of the clean clone's ``make signoff`` and the flavor and clock iterations run by hand in the clone (``runs/closure.rst``, Layout of the interface repairs). Signed off in the clone at f6f7a62 as ``make signoff`` does it: the partition's own run (SIGNOFF PASS kwb_part, 28 passed), then the top with ``--record``, which wrote the top's rows of ``runs/signoff.csv``: SIGNOFF PASS kwb_top, 28 passed, setup +5.482 ps at SS, hold +8.099 ps at FF, port skew 46.2 ps (at most 47.05), static IR drop 1.17% (7.3 mV), 290.2 mW with each partition counted from its own run, 0 router violations, DRC and LVS pass. The worst setup paths run from ``u_read_steering.port_addr_q[0][0]`` and ``reads_released_q[0][0]`` into ``rq_addr_q[0][*]``, closed by the flavor iteration's 14 SLVT swaps.
+
+Partition run 18
+----------------
+
+The partition of the RTL of 2992f1e with the flow of 1a88a7a (macro pin buffers centred over an M5 strap, clock leaves cut at a span of 45 um), after two ECO iterations (``runs/closure.rst``, Static drop and clock slew of the partition's clock leaves). Signed off with ``--record``, which wrote the partition's rows of ``runs/signoff.csv``: SIGNOFF PASS kwb_part, 28 passed, setup +6.293 ps at SS, hold +2.913 ps at FF, static IR drop 0.61% (3.82 mV on VSS at data macro 1; 0.59%, 3.74 mV on VDD), clock pin slew at TT at most 47.8 ps with no pin over (limit 60), port skew 30.5 ps at SS (at most 47.05), 47.7 mW, 5,444.2 um2 of cells, 31,640 cells at synthesis, 284,384 um of wire, 0 router violations, DRC and LVS pass. The run of db93e36 before it (partition run 17) had failed on the drop (0.94%), the clock pin slew (62.0 ps at TT) and the record. The top was not signed off on it.
+
+Worst paths, from sign-off's reports (times in ns). Func mode::
+
+    SS setup
+    Startpoint: u_ingress.p0_valid$_SDFF_PN0_
+    Endpoint: u_address_table.link[10][5]$_DFFE_PP_
+                             -0.0237    1.1095   library setup time
+                                        1.1095   data required time
+                                       -1.1032   data arrival time
+                                        0.0063   slack (MET)
+    FF hold (the same path in shift mode)
+    Startpoint: u_ingress.return3_data[254]$_DFF_P_
+    Endpoint: u_data3.u_macro (wdata_in[62])
+                              0.0500    0.2238   library hold time
+                                        0.2238   data required time
+                                       -0.2267   data arrival time
+                                        0.0029   slack (MET)
+
+The hold path into ``fakeregfile_64x64`` is an estimate, since the macro has a typical view only.

@@ -4,7 +4,7 @@ Kapuas-WB is the HBM4 base-die write staging buffer of one channel pair. It take
 
 ![Top kwb_top of top run 28 after its sixth ECO iteration: four partitions in a row, landing macros in two groups in the north band, cells drawn without the power grid](runs/kwb_top_run28_eco6.png)
 
-**Status: not signed off. Five misses of the project's own checks stand in `signoff/pending`, and nothing is signed off while one stands: the partition's floorplan utilization (58.2% against 56% +/- 1, in partition run 16; the flow now reads 55.8% at the floorplan of the same RTL) and the clock window (the clock pins of three of the partition's four data macros at 245.0 to 251.1 ps after the partition pin, against 240, so at 481.4 to 488.4 ps at the top in partitions 0 and 1, against 480, and a skew of 102.1 ps over all core sinks of both levels, against 100). The RTL carries the repairs of the early fetch return, the read hold and the register block's release (2992f1e), with their tests (2af7e51), and both levels of it are laid out, from one `make signoff` on a clean clone whose top ECO stage was finished by hand in the clone with two modes written for it (flavor, b74887e; clock, f6f7a62). On these layouts `signoff` passes both levels: the partition (partition run 16) SIGNOFF PASS kwb_part, 29 passed, setup +6.1 ps at SS, hold +7.6 ps at FF; the top (top run 28 after six ECO iterations) SIGNOFF PASS kwb_top, 28 passed, setup +5.5 ps at SS, hold +8.1 ps at FF, port skew 46.2 ps against 47, IR drop 1.17%, 290.2 mW, DRC and LVS clean, run in the clone as `make signoff` runs it, after the partition's own run there, with `--record` (`runs/signoff.csv`; `runs/closure.rst`, Layout of the interface repairs). The project's own checks on these layouts (`make check-final`) pass flat timing (no path under 0 ps at SS or FF in either mode), hold cells, Vt mix, the four-state reset and the scan shift through all 20 chains of both levels, and report the utilization and the clock window open, as listed (`check-final: 5 passed, 2 open (signoff/pending) check-utilization check-clock, 0 failed`, in the clone of that run at c2ce4b2).** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of partition run 13 after its ECO stage and top run 25 after its ninth ECO, from the RTL of commit 1f8c91c. It passed sign-off (SIGNOFF PASS kwb_part, 29 passed; SIGNOFF PASS kwb_top, 29 passed; setup +3.6 ps at SS and hold +4.3 ps at FF), on partition views that were later found to misstate the partition.
+**Status: not signed off. Three misses of the project's own checks stand in `signoff/pending`, and nothing is signed off while one stands: the top's clock window on top run 28, which was laid out on partition run 16 (the clock pins of the data macros of partitions 0 and 1 at 481.4 to 488.4 ps against 380 to 480, and a skew of 102.1 ps over all core sinks of both levels, against 100). The partition was laid out again on the flow of 1a88a7a (partition run 18, from the placement of the flow that frees the two-input xp cells) and signed off: SIGNOFF PASS kwb_part, 28 passed, setup +6.3 ps at SS, hold +2.9 ps at FF, static drop 0.61%, clock pin slew 47.8 ps at TT, recorded in `runs/signoff.csv`; its own checks, run on it alone, pass (utilization 55.8% at the floorplan, sinks 182.6 to 237.3 ps after the pin at SS, skew 54.7 ps). The top is not yet laid out on partition run 18, so the rest of this paragraph describes the layouts of partition run 16 and top run 28. The RTL carries the repairs of the early fetch return, the read hold and the register block's release (2992f1e), with their tests (2af7e51), and both levels of it are laid out, from one `make signoff` on a clean clone whose top ECO stage was finished by hand in the clone with two modes written for it (flavor, b74887e; clock, f6f7a62). On these layouts `signoff` passes both levels: the partition (partition run 16) SIGNOFF PASS kwb_part, 29 passed, setup +6.1 ps at SS, hold +7.6 ps at FF; the top (top run 28 after six ECO iterations) SIGNOFF PASS kwb_top, 28 passed, setup +5.5 ps at SS, hold +8.1 ps at FF, port skew 46.2 ps against 47, IR drop 1.17%, 290.2 mW, DRC and LVS clean, run in the clone as `make signoff` runs it, after the partition's own run there, with `--record` (`runs/signoff.csv`; `runs/closure.rst`, Layout of the interface repairs). The project's own checks on these layouts (`make check-final`) pass flat timing (no path under 0 ps at SS or FF in either mode), hold cells, Vt mix, the four-state reset and the scan shift through all 20 chains of both levels, and report the utilization and the clock window open, as listed (`check-final: 5 passed, 2 open (signoff/pending) check-utilization check-clock, 0 failed`, in the clone of that run at c2ce4b2).** Release 1.0 (`doc/release_notes.rst`) is built from the routed databases of partition run 13 after its ECO stage and top run 25 after its ninth ECO, from the RTL of commit 1f8c91c. It passed sign-off (SIGNOFF PASS kwb_part, 29 passed; SIGNOFF PASS kwb_top, 29 passed; setup +3.6 ps at SS and hold +4.3 ps at FF), on partition views that were later found to misstate the partition.
 
 Flat timing, the one own check that failed on release 1.0, was traced to the partition's timing views (`runs/closure.rst`, Flat timing and the partition's views; Feeds, views without derates and the hold share). They took an ideal edge at every input, read the SDC before the extraction, gave the top their longest paths for early paths too, and, since `write_timing_model` takes no derate, carried undrated setup and hold values (partition 0's reset input: 407.9 ps against 446.7 ps derated). The views now take an 80 ps limit at every data input, read the extraction first, give setup as a derated table over the input edge and hold derated at an ideal edge, and the top scales their delay arcs by 0.83 for early paths.
 
@@ -25,19 +25,19 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 | Mutants, top draw (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run signoff/kwb_top.toml --only design,bench,coverage,mutants`, same testbench |
 | Mutants, partition draw (all, control) | 26 of 30, 14 of 20 | 29 of 30 (survivor 18 proved unobservable at the bank queues' outputs by `make proof`), 20 of 20 | `signoff run signoff/kwb_part.toml --only design,bench,coverage,mutants`, same testbench; `make proof` |
 | Ordering models | no error, no deadlock | 13 of 13 checks pass | `make model` |
-| Partition setup at SS, hold at FF, both modes | 0 ps or better | +6.1 ps setup, +7.6 ps hold (partition run 16 after one ECO iteration; +0.3 and -11.0 ps before it on the flow's extraction) | sign-off, partition run 16 |
-| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 183.6 to 251.1 ps, skew 67.5 ps (routed, SS); six of the eight data macro clock pins at 245.0 to 251.1 ps, a miss, open in `signoff/pending` | `make check-final` clock report, partition run 16 |
+| Partition setup at SS, hold at FF, both modes | 0 ps or better | +6.3 ps setup, +2.9 ps hold (partition run 18 after two ECO iterations; -4.9 and -9.9 ps before them on the flow's extraction); partition run 16: +6.1 and +7.6 ps | sign-off, partition runs 18 and 16 |
+| Partition clock: sinks after the pin, skew | 160 to 240 ps, 80 ps | 182.6 to 237.3 ps, skew 54.7 ps (routed, SS; data macros 218.1 to 234.8 ps), partition run 18; partition run 16 missed (data macro clock pins at up to 251.1 ps) | clock report on the routed partition alone, partition run 18 |
 | Top clock: all core sinks of both levels, placement estimate | 380 to 480 ps, skew 100 ps | 379.1 to 460.8 ps (the tree builder's last balancing round, SS) | flow log of top run 10 |
 | Partition pin arrival | 230 ps within 10 ps | 236.4, 237.3, 226.2 and 224.2 ps routed at SS (top run 28 after its sixth ECO iteration; 236.2, 237.2, 226.3 and 224.3 ps before the ECO) | `make check-final` clock report, top run 28 |
 | Top clock: all core sinks, routed | 380 to 480 ps, skew 100 ps | 386.3 to 488.4 ps, skew 102.1 ps at SS over all 38,008 core sinks of both levels, a miss, open in `signoff/pending`: the data macro clock pins of partitions 0 and 1 (six each) at 481.4 to 488.4 ps; the top's own registers 386.3 to 476.7 ps; 67.5 ps within each partition (top run 28 after its sixth ECO iteration) | `make check-final` clock report, top run 28 |
 | Top clock: top sinks on global-route parasitics (derated) | (estimate; 478 ps derated maps to about 420 ps extracted) | 472.5, 476.9, 485.9, 502.0, 509.2 ps at 0, 1, 50, 99 and 100% (top run 22; 467.9 to 616.5 ps in top run 17 with the macros in one row, 471.1 to 542.4 ps in top run 15) | global routing step, top runs 22, 17 and 15 |
-| Hold buffers | under 10% of cell area | 4.18% partition, 9.84% top, 5.63% whole design (partition run 16, top run 28 after its sixth ECO iteration) | `make check-final` hold buffer check |
-| Partition utilization at the floorplan | 56% +/- 1 | 55.8% (4,879.1 um2 of cells; partition run 17's placement, with the two-input xp cells free); 58.2% in partition run 16 (5,136 um2), a miss, open in `signoff/pending` | `make check-own-utilization` on the placed partition of CI; `make check-final`, partition run 16 |
-| SLVT share of cells | at most 28% | 8.5% partition, 6.2% top, 7.9% whole design (routed) | `make check-final`, partition run 16 and top run 28 |
-| Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (partition run 16); 1.17% top (top run 28 after its sixth ECO iteration) | sign-off |
-| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 16 |
-| Partition power at SS | (estimate) | 48.1 mW (37.0 mW of it the macros in partition run 9) | sign-off, partition run 16 |
-| Cells at synthesis | partition estimate 24,000, top 13,000 | 30,558 and 37,802 | sign-off size check, partition run 16 and top run 28 |
+| Hold buffers | under 10% of cell area | 4.26% partition (partition run 18); 9.84% top, 5.63% whole design (top run 28 after its sixth ECO iteration, with partition run 16) | hold buffer check on partition run 18 alone; `make check-final`, top run 28 |
+| Partition utilization at the floorplan | 56% +/- 1 | 55.8% (4,879.1 um2 of cells), 61.4% routed (partition run 18); 58.2% in partition run 16 | utilization check on partition run 18 alone |
+| SLVT share of cells | at most 28% | 13.4% partition (partition run 18); 6.2% top, 7.9% whole design (top run 28, with partition run 16's 8.5%) | Vt check on partition run 18 alone; `make check-final`, top run 28 |
+| Static IR drop | 0.8% partition, 1.2% top | 0.61% partition (3.82 mV at data macro 1, partition run 18; 0.94% in partition run 17 at the meta macro's pin buffers); 1.17% top (top run 28 after its sixth ECO iteration) | sign-off |
+| Routing, DRC, LVS (partition) | no violation | 0 router violations, DRC and LVS pass | sign-off, partition run 18 |
+| Partition power at SS | (estimate) | 47.7 mW (partition run 18; 37.0 mW of it the macros in partition run 9) | sign-off, partition run 18 |
+| Cells at synthesis | partition estimate 24,000, top 13,000 | 31,640 and 37,802 | sign-off size check, partition run 18 and top run 28 |
 | Top global routing | no overflow | 0 after ten passes with the landing macros in two groups (top runs 20 and 22); 1,826 in top run 17 with one row and read queues of eight entries; 101 gcells in top run 15 | global routing step, top runs 17 to 22 |
 | Top setup at SS, hold at FF | 0 ps or better | +5.5 ps setup, +8.1 ps hold at FF (both modes), top run 28 after its sixth ECO iteration; -44.7 and -39.2 ps routed before the ECO; top run 26 on the RTL before the repairs: +4.6 and +8.3 ps | sign-off, top run 28 |
 | Top slew, clock-pin slew | 320 ps, 60 ps at TT | no pin over either at any corner; clock pins at most 38.9 ps (top run 28 after its sixth ECO iteration) | sign-off, top run 28 |
@@ -66,8 +66,10 @@ Figures come from the runs named in the last column. `runs/runs.rst` lists every
 - Detailed routing of the fifth and sixth iterations stopped both times on the scan enable pin of `u_steering.g_partition[2].u_queue.in_line[80]` (no access point), and the second round routed clean each time. The partition's ECO stage runs again in every `make signoff`, since it has no record of its inputs.
 - The partition ignores a fetch return for five cycles after the fetch's pick, which counts one south port register on `drN` and one on `rrN` in the top. A change of those registers must change the count with them.
 - The testbench bounds a drain beside a stream of reads to other addresses of its bank at 10 cycles after the credit (`test=reads`), a bound of its own, since the interface gives no credit-to-drain latency; 6 cycles were the most seen. The register clock is seen by the testbench only through `reg_phase`, and the AXI4-Lite phase check is not run on netlists from a random start.
-- The partition's floorplan utilization missed its target in partition run 16: 58.2% against 56% +/- 1, after the repairs of the early fetch return and the read hold had added 139 um2 of cells inside an outline that the locked limits fix (die area at most 11,310 um2). The flow now lets synthesis take the two-input XOR2xp5, XNOR2xp5, NAND2xp* and NOR2xp* cells in the partition (`KWB_PART_DONT_USE` in `flow/flow.mk`), and the same RTL reads 55.8% at the floorplan (4,879.1 um2 of cells) and 57.3% placed, in the placement that partition run 17 starts from. Partition run 16's miss stands in `signoff/pending` (`utilization.kwb_part_floorplan`) while its layout is the one checked.
-- The clock window misses on the layouts of the interface repairs (`make check-final` clock report, partition run 16 and top run 28): six of the partition's eight data macro clock pins arrive 245.0 to 251.1 ps after the partition pin, against 160 to 240 ps, and so at 481.4 to 488.4 ps at the top in partitions 0 and 1, whose pins came at 236.4 and 237.3 ps, against 380 to 480 ps; the skew over all core sinks is 102.1 ps against 100. Each macro's own leaf buffer (`flow/scripts/clock_attach.tcl`) stands beside the leaf buffer of the nearest flop on its clock root, and for data macros 1 to 3 of partition run 16 that lay 24 to 28 um from the macro's clock pins (9 to 11 um for data macro 0 and the meta macro): over that wire the buffer drives the two 25 fF pins with 79 to 90 ps of slew and 31 to 36 ps of delay at SS (a session on partition run 16's routed database and extraction). The ECO's timing reading holds the partition pins to 221 to 239 ps, which allows the top's miss; with these macro pins, 229 ps would be the latest pin that keeps them inside 480. Sign-off's clock checks pass on both levels. The partition's tree was not built again. The misses stand in `signoff/pending` (`clock_report.SS_kwb_part_after_pin`, `clock_report.SS_u_part0_sinks`, `clock_report.SS_u_part1_sinks`, `clock_report.SS_design`).
+- The partition's floorplan utilization missed its target in partition run 16: 58.2% against 56% +/- 1, after the repairs of the early fetch return and the read hold had added 139 um2 of cells inside an outline that the locked limits fix (die area at most 11,310 um2). The flow now lets synthesis take the two-input XOR2xp5, XNOR2xp5, NAND2xp* and NOR2xp* cells in the partition (`KWB_PART_DONT_USE` in `flow/flow.mk`), and partition run 18 reads 55.8% at the floorplan (4,879.1 um2 of cells), 0.2 points below the band's middle and 0.8 above its floor.
+- The clock window misses on the layouts of the interface repairs (`make check-final` clock report, partition run 16 and top run 28): six of partition run 16's eight data macro clock pins arrived 245.0 to 251.1 ps after the partition pin, against 160 to 240 ps, and so at 481.4 to 488.4 ps at the top in partitions 0 and 1, whose pins came at 236.4 and 237.3 ps, against 380 to 480 ps; the skew over all core sinks is 102.1 ps against 100. Each macro's own leaf buffer then stood beside the leaf buffer of the nearest flop, 24 to 28 um from the pins of data macros 1 to 3. The flow now puts one buffer for each macro clock pin near the pin, centred over an M5 supply strap (`flow/scripts/clock_attach.tcl`), and partition run 18 reads its data macro pins at 218.1 to 234.8 ps at SS. The ECO's timing reading holds the partition pins to 221 to 239 ps; with partition run 18's latest sink at 237.3 ps, a pin after 242.7 ps would put it past 480 at the top. The top was not laid out on partition run 18, so the top's misses stand in `signoff/pending` (`clock_report.SS_u_part0_sinks`, `clock_report.SS_u_part1_sinks`, `clock_report.SS_design`).
+- Partition run 18 meets hold at FF by 2.9 ps, on a path into the write data of data macro 3 (`u_ingress.return3_data[254]` to `u_data3.u_macro/wdata_in[62]`), whose hold time comes from the macro's typical view. Inside the top's flat timing a block's hold read 4 to 6 ps worse than alone in earlier runs, so flat timing on a top built on partition run 18 may miss hold there; it was not run.
+- The clock tree step cuts a leaf whose sinks span more than 45 um (`KWB_CLOCK_LEAF_SPAN`), a bound on placement positions: the placement estimate read the 64 um leaf of partition run 17 at 16.9 ps, where sign-off read 62.0 ps routed, so the estimate cannot judge a leaf's slew. The bound came from that one leaf and the slews of partition run 18 (47.8 ps at TT at most), not from a sweep.
 - A row of `signoff/pending` names a check and an item, not a figure: a listed miss that grows (a utilization of 59%, a macro pin at 260 ps) is still reported open. The row's text gives the figure of the run it names.
 
 ## Using it
