@@ -405,17 +405,17 @@ if {[info exists ::env(KWB_CLOCK_SPLIT_FANOUT)] && $::env(KWB_CLOCK_SPLIT_FANOUT
 # is narrowest, and the part away from the driver goes to a copy of the
 # driver at that part's centre, on the same input net, until every leaf lies
 # within the span or after three rounds.
-proc kwb_leaf_sinks {net} {
-  set sinks {}
+source $::env(KWB_SCRIPTS)/eco_nets.tcl
+# The load pins of a net, each as {iterm x y}; with flops_only, those of
+# flops alone.
+proc kwb_leaf_loads {net flops_only} {
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match *DFF* $master] || [string match SDF* $master]} {
-        lappend sinks [list $iterm {*}[kwb_pin_location $iterm]]
-      }
+    if {[$iterm isInputSignal] && (!$flops_only || [kwb_is_flop [$iterm getInst]])} {
+      lappend loads [list $iterm {*}[kwb_pin_location $iterm]]
     }
   }
-  return $sinks
+  return $loads
 }
 # Cuts loads ({iterm x y} each) in two along their longer axis, where the
 # larger half perimeter of the two parts is least; returns the part nearer
@@ -456,7 +456,7 @@ if {[info exists ::env(KWB_CLOCK_LEAF_SPAN)] && $::env(KWB_CLOCK_LEAF_SPAN) ne "
       if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      set sinks [kwb_leaf_sinks $net]
+      set sinks [kwb_leaf_loads $net 1]
       if {[llength $sinks] < 2} {
         continue
       }
@@ -482,12 +482,7 @@ if {[info exists ::env(KWB_CLOCK_LEAF_SPAN)] && $::env(KWB_CLOCK_LEAF_SPAN) ne "
         error "clock leaf [$net getName] spans [ord::dbu_to_microns $span] um and has no buffer to copy"
       }
       set inst [$driver getInst]
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [list $iterm {*}[kwb_pin_location $iterm]]
-        }
-      }
+      set loads [kwb_leaf_loads $net 0]
       lassign [kwb_pin_location $driver] x y
       lassign [kwb_leaf_cut $loads $x $y] near far
       set far_x 0
