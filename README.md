@@ -78,7 +78,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, the proof of the surviving partition mutant with its bad cases, and the project's own checks with their bad inputs. CI counts a check whose misses all stand in `signoff/pending` as open, prints its CHECK OPEN line, and passes. It took 12 minutes 35 seconds on 15 cores, beside the partition's flow at 14 threads, on a clean clone of commit d392a8f with an empty HOME (`ci: 19 passed, 0 open (signoff/pending), 0 failed`; the placed partition reads 55.8% at the floorplan).
+It runs the function group of `signoff` on both levels (design, bench, mutants), the partition through placement with the floorplan check, the top's synthesis, `signoff run --early` on both levels, the proof of the surviving partition mutant with its bad cases, and the project's own checks with their bad inputs. CI counts a check whose misses all stand in `signoff/pending` as open, prints its CHECK OPEN line, and passes. It took 12 minutes 57 seconds on 15 cores, on a clean clone of commit c7007c8 with an empty HOME (`ci: 19 passed, 0 open (signoff/pending), 0 failed`; the placed partition reads 55.8% at the floorplan).
 
 Other targets: `make lint`, `make model` (Murphi models, needs the Debian package `rumur`), `make proof`, the flow by level and stage (`make part-synth`, `part-place`, `part-cts`, `part-route`, `part-finish`, `part-eco`, `part-abstract`, and the same for `top-`), `make handoff` (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, as the integration notes list them), `make check-own`, `make check-final` and the single checks in `scripts/checks.mk`, `make insertion-delay RUN=...` (the insertion-delay report of a routed top and partition), `make picture ODB=... PNG=...`, `make picture-top ODB=... PNG=...` (cells, partitions and macros without the power mesh) and `make picture-clock ODB=... PNG=...` (the clock nets and buffers).
 
